@@ -1,0 +1,46 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+include flow/flow.mk
+
+.PHONY: synth floorplan place ci-flow check-shift check-floorplan check-floorplan-bad congestion layout-image clean
+
+synth: $(BUILD)/1_synth.v
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+place: $(BUILD)/3_place.odb
+
+check-floorplan: $(BUILD)/reports/check_floorplan.txt
+
+check-shift: $(BUILD)/3_2_scan_stitch.odb
+	$(RUN_OPENROAD) flow/check_shift.tcl > $(BUILD)/logs/check_shift.log 2>&1 || { tail -20 $(BUILD)/logs/check_shift.log; exit 1; }
+	@if grep -E "$(UNMATCHED)" $(BUILD)/logs/check_shift.log; then echo "a shift constraint matches nothing"; exit 1; fi
+	@grep -h "^RESULT\|^Warning" $(BUILD)/logs/check_shift.log
+
+# The floorplan check must reject a placed design with a column macro moved
+# into its neighbour's channel.
+check-floorplan-bad: $(BUILD)/$(CHECK_STAGE).odb
+	@mkdir -p $(BUILD)/logs
+	@if CHECK_ODB=$(BUILD)/$(CHECK_STAGE).odb CHECK_EDIT=tests/cases/crowded_channel.tcl \
+	    $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a crowded channel"; exit 1; \
+	elif grep "^FAIL channels" $(BUILD)/logs/check_floorplan_bad.log; then \
+	  echo "check_floorplan rejected the crowded channel, as it must"; \
+	else tail -20 $(BUILD)/logs/check_floorplan_bad.log; echo "check_floorplan failed for another reason"; exit 1; fi
+
+# CI stops at the legalized placement, before setup repair.
+ci-flow: $(BUILD)/3_3_detail_place.odb check-shift check-floorplan check-floorplan-bad
+
+congestion: $(BUILD)/3_place.odb
+	$(RUN_OPENROAD) flow/congestion.tcl > $(BUILD)/logs/congestion.log 2>&1 || { tail -20 $(BUILD)/logs/congestion.log; exit 1; }
+	@grep -h "^RESULT\|Total\|overflow" $(BUILD)/logs/congestion.log | tail -20
+
+layout-image: runs/sga_placed.png
+
+# The image is drawn headless, through Qt's offscreen platform.
+runs/sga_placed.png: $(BUILD)/3_place.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) scripts/layout_image.tcl > $(BUILD)/logs/layout_image.log 2>&1
+
+clean:
+	rm -rf $(BUILD) $(KIT)

@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who had
+no part in it and worked concrete cases through it. Each row gives the
+failing case, its severity, the fix now in the specification (or the reason
+for none) and the bench run or flow run that covers it. Bench runs are named
+by their ``+test=`` argument, flow runs by their record in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A join with two old predecessors right after its allele needs two
+       column-store reads. With the table read exactly five cycles ahead,
+       its first base reaches row 0 one cycle late.
+     - serious
+     - The sequencer reads the node table up to eight cycles ahead and
+       schedules column-store reads earliest deadline first. Each source is
+       chosen against its actual read cycle, and the end-register window
+       widens to match.
+     - ``predecessors``, ``workload``
+   * - R2
+     - After three one-base alleles, the merge of their last columns would
+       sit inside the PE loop.
+     - serious
+     - Older predecessors are merged a cycle early into X. E becomes a
+       three-way maximum with masked own terms, and idle rows are held by
+       their clock gate.
+     - placed timing (``runs/``), ``predecessors``
+   * - R3
+     - A compute reset between two staged writes reloads a set that was never
+       committed.
+     - serious
+     - Staged and committed sets in the ring domain. After a compute reset
+       the compute domain asks for the committed set by the normal
+       handshake.
+     - ``resets``, ``config``, sign-off crossings
+   * - R4
+     - A staged write or a ring reset during a long drain changes the set
+       between request and acknowledge.
+     - serious
+     - The committed set is held while the handshake is busy. The compute
+       domain copies it into a shadow, confirms the request three cycles later
+       and applies it after the drain.
+     - ``resets``, ``config``
+   * - R5
+     - A job and a first load beat transfer together, and the job runs on a
+       half-written window.
+     - serious
+     - Registered readies, first and last beat flags, no job start while a
+       load is open, same-cycle transfers ordered load first.
+     - ``loads``, sign-off port budgets
+   * - R6
+     - A job of query length 0, or an empty node range, never completes and
+       blocks every later result.
+     - serious
+     - The sequencer checks jobs and nodes, and a bad job returns a flagged
+       result in its own place.
+     - ``errors``
+   * - R7
+     - A gated flop misses its synchronous reset because its gate is shut
+       during reset.
+     - serious
+     - Every clock gate opens while its domain's reset is asserted.
+     - four-state Icarus run after reset, gate-level bench from random
+       starts
+   * - R8
+     - The first floorplan left too little area per cell and channels under
+       14 um beside the macros.
+     - serious
+     - Outline from the first synthesis at 52% utilization, channels over
+       14 um.
+     - placement run record and the floorplan check
+   * - R9
+     - Drop at the planned bump landings exceeded 2%.
+     - serious
+     - The block is fed at its M9 pins like any hard macro, with M5 straps
+       over every macro. The chip's drop to those pins comes on top.
+     - sign-off ``ir`` at the sustained workload (first full sign-off run)
+   * - R10
+     - Ring-domain hold at 300 ps uncertainty needs about 270 ps at each
+       endpoint at FF.
+     - serious
+     - A small ring domain and hold repair with the kit's delay cells.
+     - sign-off hold at FF in both modes (first full sign-off run)
+   * - R11
+     - The row-to-row path through F sets the clock.
+     - minor
+     - Budgeted with the loop. Row r reads copies of row r-1's H and F that
+       its own gate clocks.
+     - placed timing (``runs/``)
+   * - R12
+     - Four result entries limit short job streams, and reordering made
+       mixed lengths worse.
+     - minor
+     - Results travel down the array behind their job, in order, one per
+       cycle.
+     - ``mixed``
+   * - R13
+     - A flit in the first ring cycle after a ring reset is lost silently.
+     - minor
+     - The interface states the dropped cycles.
+     - ``first_access``
+   * - R14
+     - The cell limit allows 1.5 times twice the estimate.
+     - minor
+     - None. The limit is the specification's, and the size is set by
+       ``ROWS`` from the first synthesis.
+     - placed cell count (``runs/``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A window whose two ends are joined across 150 bubble nodes has only a
+       few live columns, yet its join lies 151 nodes from its predecessor and
+       returns an error.
+     - serious
+     - Not fixed. The column slot is the node index modulo 128, so the graph
+       builder must keep every predecessor within 127 nodes. The limit is
+       stated in the interface, and a longer edge returns error 5.
+     - ``errors`` (the 128-back predecessor)
+   * - S2
+     - A second commit during a busy handshake never reaches the compute
+       domain.
+     - serious
+     - A commit while busy is held with its values as pending and starts its
+       own handshake once request and acknowledge are low. The latest commit
+       wins.
+     - ``config``
+   * - S3
+     - A compute reset during a graph load leaves the remaining beats and a
+       half-written window undefined.
+     - serious
+     - After a compute reset the window is invalid until a complete load.
+       Stray beats without the first flag are accepted and discarded, and a
+       job meanwhile returns error 6.
+     - ``loads``
+   * - S4
+     - Six result entries limit back-to-back jobs over short windows to about
+       0.65 bases a cycle.
+     - serious
+     - The result buffer and its credits are sized for one-base jobs started
+       every cycle.
+     - ``mixed``

@@ -1,0 +1,135 @@
+# Synthesis and physical flow of sga through placement
+
+DESIGN := sga
+BUILD := build/$(DESIGN)
+KIT := build/kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+# Sources
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_INCLUDES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
+ROWS ?=
+
+# Kit views, slow corner
+VT_TAGS := L R SL
+LIB_NAMES := $(foreach vt,LVT RVT SLVT,\
+  asap7sc7p5t_AO_$(vt)_SS_nldm_211120 \
+  asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122 \
+  asap7sc7p5t_OA_$(vt)_SS_nldm_211120 \
+  asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 \
+  asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123)
+MACROS := fakeregfile_128x64 fakeram_256x64
+export CELL_LIBS := $(addprefix $(KIT)/lib/,$(addsuffix .lib,$(LIB_NAMES)))
+export MACRO_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(addsuffix .lib,$(MACROS)))
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+export PLATFORM_DIR
+export DESIGN BUILD
+
+# Synthesis
+export SYNTH_VT_LIBS := $(filter $(foreach vt,LVT RVT SLVT,%_$(vt)_SS_nldm_211120.lib %_$(vt)_SS_nldm_220122.lib),$(CELL_LIBS))
+export FLOP_LIB := $(KIT)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+export CLOCK_PERIOD_PS := 1176
+export TIE_CELLS := TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L
+export BUFFER_CELL := BUFx2_ASAP7_75t_L A Y
+
+# Floorplan
+export CORE_UTILIZATION := 52
+export CORE_ASPECT := 1.4
+export CORE_MARGIN := 2.16
+export WEST_ZONE := 45
+export EAST_ZONE := 16
+export TABLE_MACRO_WEST := 14.4
+export CHANNEL_MIN := 14
+export MACRO_HALO := 2.0
+export TAP_CELL := TAPCELL_ASAP7_75t_R
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+export M7_BUS_TRACKS := 20
+export M7_BUS_PERIOD := 60
+export PIN_LAYER_H := M4
+export PIN_LAYER_V := M5
+
+# Scan
+export SCAN_CHAINS_CLK := 8
+export SCAN_CHAINS_RING := 1
+export SYNC_PATTERN := u_sync|sync_stage
+
+# Placement
+export PLACE_DENSITY := 0.62
+export GPL_ARGS :=
+
+FLOW_SETTINGS = $(foreach name,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN WEST_ZONE EAST_ZONE \
+  TABLE_MACRO_WEST CHANNEL_MIN MACRO_HALO TAP_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER M7_BUS_TRACKS \
+  M7_BUS_PERIOD PIN_LAYER_H PIN_LAYER_V SCAN_CHAINS_CLK SCAN_CHAINS_RING SYNC_PATTERN PLACE_DENSITY \
+  GPL_ARGS DONT_USE,$(name)=$($(name)))
+
+SDC_FILES := constraints/sga_func.sdc constraints/sga_shift.sdc constraints/sga_common.sdc
+COMMON_TCL := flow/common.tcl
+UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|no valid objects)
+RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads 8 -exit
+
+# A stage reruns when the hash of its inputs or settings changes, so that a
+# touched but unchanged file costs nothing.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(KIT)/lib/%.lib:
+	@mkdir -p $(@D)
+	@if [ -f $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz ]; then \
+	  gunzip -c $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz > $@.tmp; \
+	else cp $(PLATFORM_DIR)/lib/NLDM/$*.lib $@.tmp; fi
+	@mv -f $@.tmp $@
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/abc.script
+SYNTH_SETTINGS = $(RTL_FILES) | $(RTL_INCLUDES) | $(ROWS) | $(DONT_USE) | $(CLOCK_PERIOD_PS)
+
+$(BUILD)/1_synth.hash: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json has no file list"; exit 1; }
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.hash $(CELL_LIBS)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" ROWS="$(ROWS)" TMPDIR=/tmp \
+	  $(YOSYS) -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
+	@grep -A60 "=== design hierarchy ===\|Chip area" $(BUILD)/reports/1_synth_stat.txt | tail -5 || true
+
+# Floorplan: outline, macros, pins, taps, then scan flops, then the grid
+define openroad_stage
+$(BUILD)/$(1).hash: $(2) FORCE
+	$$(call stamp,$(2) $(COMMON_TCL) $(SDC_FILES),$$(FLOW_SETTINGS))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).hash $(CELL_LIBS)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$$(RUN_OPENROAD) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; rm -f $$@; exit 1; }
+	@if grep -E "$$(UNMATCHED)" $(BUILD)/logs/$(1).log; then rm -f $$@; echo "a constraint matches nothing"; exit 1; fi
+	@grep -h "^RESULT" $(BUILD)/logs/$(1).log || true
+endef
+
+$(eval $(call openroad_stage,2_1_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl,flow/floorplan.tcl))
+$(eval $(call openroad_stage,2_2_scan_swap,$(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl,flow/scan_swap.tcl))
+$(eval $(call openroad_stage,2_floorplan,$(BUILD)/2_2_scan_swap.odb flow/pdn.tcl,flow/pdn.tcl))
+$(eval $(call openroad_stage,3_1_global_place,$(BUILD)/2_floorplan.odb flow/global_place.tcl,flow/global_place.tcl))
+$(eval $(call openroad_stage,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl,flow/scan_stitch.tcl))
+$(eval $(call openroad_stage,3_3_detail_place,$(BUILD)/3_2_scan_stitch.odb flow/detail_place.tcl,flow/detail_place.tcl))
+$(eval $(call openroad_stage,3_place,$(BUILD)/3_3_detail_place.odb flow/repair_timing.tcl,flow/repair_timing.tcl))
+
+# Checks
+CHECK_STAGE ?= 3_3_detail_place
+$(BUILD)/reports/check_floorplan.txt: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
+	CHECK_ODB=$(BUILD)/$(CHECK_STAGE).odb $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
+	  || { grep "^FAIL\|^CHECK\|rror" $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@cp $(BUILD)/logs/check_floorplan.log $@
+	@grep "^CHECK" $@

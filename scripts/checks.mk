@@ -1,0 +1,60 @@
+# Project checks beside sign-off: four-state run, placed-design metrics, scan shift
+# Each -bad target runs its check on a bad input and succeeds only when the check fails.
+
+DB ?= $(BUILD)/3_place.odb
+CHAINS ?= $(BUILD)/scan_chains.txt
+CHECKS := build/checks
+CHECK_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: xcheck xcheck-bad metrics metrics-bad scan-sim scan-sim-bad checks checks-bad
+
+checks: xcheck metrics scan-sim
+
+checks-bad: xcheck-bad metrics-bad scan-sim-bad
+
+# Four-state run
+xcheck:
+	scripts/xcheck.sh
+
+xcheck-bad:
+	@mkdir -p $(CHECKS)
+	@if scripts/xcheck.sh tests/cases/xcheck_no_head_reset.patch > $(CHECKS)/xcheck_bad.log 2>&1; then \
+	  cat $(CHECKS)/xcheck_bad.log; echo "xcheck passed an RTL whose head_valid has no reset"; exit 1; \
+	elif grep "^FAIL xcheck: control outputs X or Z" $(CHECKS)/xcheck_bad.log; then \
+	  grep "^XCHECK" $(CHECKS)/xcheck_bad.log | head -3; echo "xcheck rejected the missing reset, as it must"; \
+	else cat $(CHECKS)/xcheck_bad.log; echo "xcheck failed for another reason"; exit 1; fi
+
+# Placed-design metrics
+metrics: $(DB)
+	@mkdir -p $(CHECKS)/logs
+	METRICS_DB=$(DB) $(CHECK_OPENROAD) scripts/metrics.tcl > $(CHECKS)/logs/metrics.log 2>&1; \
+	  status=$$?; grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^license" $(CHECKS)/logs/metrics.log; \
+	  test $$status -eq 0 && grep -q "^PASS metrics$$" $(CHECKS)/logs/metrics.log
+
+metrics-bad: tests/cases/metrics_ungated.def
+	@mkdir -p $(CHECKS)/logs
+	@if METRICS_DB=tests/cases/metrics_ungated.def $(CHECK_OPENROAD) scripts/metrics.tcl > $(CHECKS)/logs/metrics_bad.log 2>&1; then \
+	  cat $(CHECKS)/logs/metrics_bad.log; echo "metrics passed a design with 2 of 5 flops gated"; exit 1; \
+	elif grep "^FAIL gated_flops" $(CHECKS)/logs/metrics_bad.log && grep "^FAIL slvt_cells" $(CHECKS)/logs/metrics_bad.log; then \
+	  echo "metrics rejected the hand-written design, as it must"; \
+	else tail -20 $(CHECKS)/logs/metrics_bad.log; echo "metrics failed for another reason"; exit 1; fi
+
+# Scan shift run on the stitched netlist
+scan-sim: $(DB)
+	@mkdir -p $(CHECKS)/scan
+	SCAN_DB=$(DB) SCAN_NETLIST=$(CHECKS)/scan/sga.v $(CHECK_OPENROAD) scripts/scan_netlist.tcl > $(CHECKS)/scan/netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS)/scan/netlist.log; echo "FAIL scan-sim: no netlist from $(DB)"; exit 1; }
+	python3 scripts/scan_sim.py $(CHECKS)/scan/sga.v $(CHAINS) $(CHECKS)/scan
+
+scan-sim-bad: $(DB)
+	@mkdir -p $(CHECKS)/scan_bad
+	SCAN_DB=$(DB) SCAN_CHAINS=$(CHAINS) SCAN_EDIT=tests/cases/scan_broken_link.tcl SCAN_NETLIST=$(CHECKS)/scan_bad/sga.v \
+	  $(CHECK_OPENROAD) scripts/scan_netlist.tcl > $(CHECKS)/scan_bad/netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS)/scan_bad/netlist.log; echo "the broken link was not made"; exit 1; }
+	@grep "^broken link" $(CHECKS)/scan_bad/netlist.log
+	@if python3 scripts/scan_sim.py $(CHECKS)/scan_bad/sga.v $(CHAINS) $(CHECKS)/scan_bad > $(CHECKS)/scan_bad/check.log 2>&1; then \
+	  cat $(CHECKS)/scan_bad/check.log; echo "scan-sim passed a netlist with a broken chain"; exit 1; \
+	elif grep "^SCAN chain 3: shifted" $(CHECKS)/scan_bad/check.log | grep -v " 0 mismatches" \
+	    && grep "^FAIL scan-sim" $(CHECKS)/scan_bad/check.log; then \
+	  echo "scan-sim rejected the broken chain, as it must"; \
+	else cat $(CHECKS)/scan_bad/check.log; echo "scan-sim failed for another reason"; exit 1; fi

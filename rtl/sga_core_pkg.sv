@@ -76,14 +76,20 @@ package sga_core_pkg;
     return (a >= b) ? a : b;
   endfunction
 
+  // Three inputs compare every pair at once, so the select sits one
+  // comparator deep.
   function automatic logic signed [11:0] max3(input logic signed [11:0] a, input logic signed [11:0] b,
                                               input logic signed [11:0] c);
-    return max2(max2(a, b), c);
-  endfunction
-
-  function automatic logic signed [11:0] max4(input logic signed [11:0] a, input logic signed [11:0] b,
-                                              input logic signed [11:0] c, input logic signed [11:0] d);
-    return max2(max2(a, b), max2(c, d));
+    logic a_b;
+    logic a_c;
+    logic b_c;
+    a_b = (a >= b);
+    a_c = (a >= c);
+    b_c = (b >= c);
+    if (a_b && a_c) begin
+      return a;
+    end
+    return b_c ? b : c;
   endfunction
 
 endpackage

@@ -32,12 +32,12 @@ module sga_merge
   input  logic               first_end,
   input  logic [6:0]         first_end_slot,
   input  logic [3:0]         lane_end_now,
-  input  logic [15:0]        lane_end_word [4],
+  input  logic [23:0]        lane_end_word [4],
   input  logic [15:0]        lane_col_word [4],
   input  logic [3:0]         lane_entry_select [4],
   output logic signed [11:0] lane_entry_x [4],
   output logic signed [11:0] lane_entry_h [4],
-  output logic [47:0]        lane_end_regs [4]
+  output logic [71:0]        lane_end_regs [4]
 );
 
   // read commands, one lane per cycle
@@ -133,10 +133,12 @@ module sga_merge
     logic [3:0]         extend;
     logic [4:0]         open_extend;
     logic               cfg_clk;
-    logic [15:0]        end_q [4];
-    logic [15:0]        end_pick;
+    logic [23:0]        end_q [4];
+    logic [23:0]        end_pick;
+    logic signed [11:0] store_h;
+    logic signed [11:0] store_x;
+    logic signed [11:0] value_x;
     logic signed [11:0] value_h;
-    logic [3:0]         end_cost;
     logic signed [11:0] entry_x [4];
     logic signed [11:0] entry_h [4];
     logic               end_clk;
@@ -157,13 +159,16 @@ module sga_merge
 
     // Stored word back to X. With E read as H - d, E - extend beats
     // H - open - extend exactly when d <= open, so X is H less the smaller of
-    // d + extend and open + extend. The end registers hold that cost already.
-    // Comparing d with open picks the same term without waiting for the sum.
+    // d + extend and open + extend. Comparing d with open picks the same term
+    // without waiting for the sum.
     logic [4:0] store_gap;
     logic [4:0] store_cost;
 
+    assign store_h = lane_word[j][11:0];
+
     assign store_gap = {1'b0, lane_word[j][15:12]} + {1'b0, extend};
     assign store_cost = (lane_word[j][15:12] < open) ? store_gap : open_extend;
+    assign store_x = sub_sat(store_h, store_cost);
 
     // end registers, shifted at each node end of this row
     sga_clock_gate u_end_gate (
@@ -182,15 +187,8 @@ module sga_merge
 
     assign lane_end_regs[j] = {end_q[2], end_q[1], end_q[0]};
     assign end_pick = end_q[lane_end_index[j]];
-    assign end_cost = end_pick[15:12];
-
-    // the read as H and its cost
-    logic [4:0]         value_cost;
-    logic signed [11:0] value_x;
-
-    assign value_h = lane_from_store[j] ? lane_word[j][11:0] : end_pick[11:0];
-    assign value_cost = lane_from_store[j] ? store_cost : {1'b0, end_cost};
-    assign value_x = sub_sat(value_h, value_cost);
+    assign value_x = lane_from_store[j] ? store_x : end_pick[23:12];
+    assign value_h = lane_from_store[j] ? store_h : end_pick[11:0];
 
     // four entries, one per due cycle modulo four, sharing one maximum
     logic signed [11:0] held_x;
@@ -204,7 +202,12 @@ module sga_merge
     assign held_h = entry_h[lane_entry[j]];
 
     // the held X is ordered against the read before its subtraction
-    assign keep_x = !lane_init[j] & ahead(held_x, value_h, value_cost, 5'd0);
+    logic signed [11:0] order_base;
+    logic [4:0]         order_cost;
+
+    assign order_base = lane_from_store[j] ? store_h : end_pick[23:12];
+    assign order_cost = lane_from_store[j] ? store_cost : 5'd0;
+    assign keep_x = !lane_init[j] & ahead(held_x, order_base, order_cost, 5'd0);
     assign keep_h = !lane_init[j] & (held_h >= value_h);
     assign merged_x = keep_x ? held_x : value_x;
     assign merged_h = keep_h ? held_h : value_h;

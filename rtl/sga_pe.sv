@@ -1,8 +1,8 @@
 // Processing element: the one-cycle loop of one query row. The own H and E
 // registers give two saturated terms (E - extend, H - open - extend), the
-// copies of row r-1 give the two F terms, and the input stage gives X and DX,
-// the larger of X and the diagonal term. Rather than chaining a maximum for
-// E, F and H, every pair of candidates is ordered at once straight from the
+// copies of row r-1 give the two F terms, and the input stage gives the
+// diagonal term and X. Rather than chaining a maximum for E, one for F and one
+// for H, every pair of candidates is ordered at once straight from the
 // registers, with the constants folded into one three-input sum, and E, F and
 // H are picked one-hot from the saturated terms. The registered own-term mask
 // removes the own terms when the immediately preceding node is not a
@@ -13,8 +13,8 @@ module sga_pe
   input  logic               clk_compute,
   input  logic signed [11:0] up_h,
   input  logic signed [11:0] up_f,
+  input  logic signed [11:0] diag,
   input  logic signed [11:0] merge_x,
-  input  logic signed [11:0] merge_dx,
   input  logic               own_enable,
   input  logic [3:0]         open,
   input  logic [3:0]         extend,
@@ -45,29 +45,35 @@ module sga_pe
 
   // pairwise order, the first named candidate ahead on a tie
   logic e_h;
+  logic e_diag;
   logic e_x;
-  logic h_x;
-  logic e_dx;
   logic e_upf;
   logic e_uph;
-  logic h_dx;
+  logic h_diag;
+  logic h_x;
   logic h_upf;
   logic h_uph;
-  logic dx_upf;
-  logic dx_uph;
+  logic diag_x;
+  logic diag_upf;
+  logic diag_uph;
+  logic x_upf;
+  logic x_uph;
   logic upf_uph;
 
   assign e_h = ahead(e, h, open_wide, 5'd0);
+  assign e_diag = ahead(e, diag, 5'd0, extend_wide);
   assign e_x = ahead(e, merge_x, 5'd0, extend_wide);
-  assign h_x = ahead(h, merge_x, 5'd0, open_extend);
-  assign e_dx = ahead(e, merge_dx, 5'd0, extend_wide);
   assign e_upf = ahead(e, up_f, 5'd0, 5'd0);
   assign e_uph = ahead(e, up_h, open_wide, 5'd0);
-  assign h_dx = ahead(h, merge_dx, 5'd0, open_extend);
+  assign h_diag = ahead(h, diag, 5'd0, open_extend);
+  assign h_x = ahead(h, merge_x, 5'd0, open_extend);
   assign h_upf = ahead(h, up_f, 5'd0, open_wide);
   assign h_uph = ahead(h, up_h, 5'd0, 5'd0);
-  assign dx_upf = ahead(merge_dx, up_f, extend_wide, 5'd0);
-  assign dx_uph = ahead(merge_dx, up_h, open_extend, 5'd0);
+  assign diag_x = (diag >= merge_x);
+  assign diag_upf = ahead(diag, up_f, extend_wide, 5'd0);
+  assign diag_uph = ahead(diag, up_h, open_extend, 5'd0);
+  assign x_upf = ahead(merge_x, up_f, extend_wide, 5'd0);
+  assign x_uph = ahead(merge_x, up_h, open_extend, 5'd0);
   assign upf_uph = ahead(up_f, up_h, open_wide, 5'd0);
 
   // E: own terms or X
@@ -81,21 +87,23 @@ module sga_pe
   assign pick_e_x = !(pick_e_e | pick_e_h);
   assign e_next = ({12{pick_e_e}} & own_e) | ({12{pick_e_h}} & own_h) | ({12{pick_e_x}} & merge_x);
 
-  // H: own terms, DX or F
+  // H: own terms, diagonal, X or F
   logic pick_h_e;
   logic pick_h_h;
-  logic pick_h_dx;
+  logic pick_h_diag;
+  logic pick_h_x;
   logic pick_h_upf;
   logic pick_h_uph;
 
-  assign pick_h_e = own_enable & e_h & e_dx & e_upf & e_uph;
-  assign pick_h_h = own_enable & !e_h & h_dx & h_upf & h_uph;
-  assign pick_h_dx = (!own_enable | (!e_dx & !h_dx)) & dx_upf & dx_uph;
-  assign pick_h_upf = (!own_enable | (!e_upf & !h_upf)) & !dx_upf & upf_uph;
-  assign pick_h_uph = !(pick_h_e | pick_h_h | pick_h_dx | pick_h_upf);
+  assign pick_h_e = own_enable & e_h & e_diag & e_x & e_upf & e_uph;
+  assign pick_h_h = own_enable & !e_h & h_diag & h_x & h_upf & h_uph;
+  assign pick_h_diag = (!own_enable | (!e_diag & !h_diag)) & diag_x & diag_upf & diag_uph;
+  assign pick_h_x = (!own_enable | (!e_x & !h_x)) & !diag_x & x_upf & x_uph;
+  assign pick_h_upf = (!own_enable | (!e_upf & !h_upf)) & !diag_upf & !x_upf & upf_uph;
+  assign pick_h_uph = !(pick_h_e | pick_h_h | pick_h_diag | pick_h_x | pick_h_upf);
 
-  assign h_next = ({12{pick_h_e}} & own_e) | ({12{pick_h_h}} & own_h) | ({12{pick_h_dx}} & merge_dx)
-                | ({12{pick_h_upf}} & up_f_term) | ({12{pick_h_uph}} & up_h_term);
+  assign h_next = ({12{pick_h_e}} & own_e) | ({12{pick_h_h}} & own_h) | ({12{pick_h_diag}} & diag)
+                | ({12{pick_h_x}} & merge_x) | ({12{pick_h_upf}} & up_f_term) | ({12{pick_h_uph}} & up_h_term);
 
   // F for the row below
   assign f_next = upf_uph ? up_f_term : up_h_term;

@@ -35,9 +35,9 @@ module sga_row
   // merge slice
   input  logic signed [11:0] entry_x,
   input  logic signed [11:0] entry_h,
-  input  logic [47:0]        end_regs,
+  input  logic [71:0]        end_regs,
   output logic               end_now,
-  output logic [15:0]        end_word,
+  output logic [23:0]        end_word,
   output logic [15:0]        col_word,
   output logic [3:0]         entry_select,
   output logic               node_end,
@@ -70,8 +70,8 @@ module sga_row
   logic               result_clk;
   logic signed [11:0] copy_h;
   logic signed [11:0] copy_f;
+  logic signed [11:0] diag;
   logic signed [11:0] merge_x;
-  logic signed [11:0] merge_dx;
   logic               own_enable;
   logic signed [11:0] h;
   logic signed [11:0] e;
@@ -172,12 +172,8 @@ module sga_row
   logic               has_old;
 
   for (genvar i = 0; i < 3; i++) begin : g_end_source
-    logic signed [11:0] end_h;
-    logic [3:0]         end_cost;
-    assign end_h = end_regs[16 * i +: 12];
-    assign end_cost = end_regs[16 * i + 12 +: 4];
-    assign ends_x[i] = up_source.ends[i] ? sub_sat(end_h, {1'b0, end_cost}) : SCORE_MIN;
-    assign ends_h[i] = up_source.ends[i] ? end_h : SCORE_MIN;
+    assign ends_x[i] = up_source.ends[i] ? end_regs[24 * i + 12 +: 12] : SCORE_MIN;
+    assign ends_h[i] = up_source.ends[i] ? end_regs[24 * i +: 12] : SCORE_MIN;
   end
 
   assign own_x = own_order ? own_e : own_h;
@@ -186,8 +182,8 @@ module sga_row
 
   always_ff @(posedge early_clk) begin
     source <= up_source;
-    partial_x <= max4(recent_x, ends_x[0], ends_x[1], ends_x[2]);
-    partial_h <= max4(recent_h, ends_h[0], ends_h[1], ends_h[2]);
+    partial_x <= max2(max3(ends_x[0], ends_x[1], ends_x[2]), recent_x);
+    partial_h <= max2(max3(ends_h[0], ends_h[1], ends_h[2]), recent_h);
     has_old <= up_source.boundary | up_source.merged | up_source.previous | up_source.recent | (|up_source.ends);
   end
 
@@ -211,41 +207,40 @@ module sga_row
   assign take_old = early & has_old & (!source.own | old_ahead);
   assign diag_in = take_old ? diag_old : diag_own;
 
-  // X of the older predecessors, and DX, the larger of X and the diagonal
-  // term. The boundary excludes every other source, so it takes the place of
-  // the partial and entry terms.
+  // X of the older predecessors. The stored terms go through a maximum tree,
+  // and the own terms, which come last, are ordered against that result
+  // before their subtraction. The boundary excludes every other source, so it
+  // takes the place of the stored terms.
   logic               use_previous;
   logic               use_entry;
   logic               use_boundary;
-  logic signed [11:0] previous_x;
-  logic signed [11:0] previous_h;
   logic signed [11:0] stored_x;
   logic signed [11:0] stored_h;
   logic signed [11:0] other_x;
   logic signed [11:0] other_h;
+  logic               take_e;
+  logic               take_h;
   logic signed [11:0] x_in;
-  logic signed [11:0] dx_in;
   logic signed [11:0] h_in;
 
   assign use_previous = early & source.previous;
   assign use_entry = early & source.merged;
   assign use_boundary = early & source.boundary;
 
-  assign previous_x = use_previous ? own_x : SCORE_MIN;
-  assign previous_h = use_previous ? h : SCORE_MIN;
   assign stored_x = max2(early ? partial_x : SCORE_MIN, use_entry ? entry_x : SCORE_MIN);
   assign stored_h = max2(early ? partial_h : SCORE_MIN, use_entry ? entry_h : SCORE_MIN);
   assign other_x = use_boundary ? boundary_x : stored_x;
   assign other_h = use_boundary ? boundary_h : stored_h;
 
-  assign x_in = max2(previous_x, other_x);
-  assign dx_in = max2(max2(diag_in, other_x), previous_x);
-  assign h_in = max2(previous_h, other_h);
+  assign take_e = use_previous & own_order & ahead(e, other_x, 5'd0, {1'b0, extend});
+  assign take_h = use_previous & !own_order & ahead(h, other_x, 5'd0, open_extend);
+  assign x_in = take_e ? own_e : (take_h ? own_h : other_x);
+  assign h_in = max2(use_previous ? h : SCORE_MIN, other_h);
 
   // input stage registers
   always_ff @(posedge input_clk) begin
+    diag <= diag_in;
     merge_x <= x_in;
-    merge_dx <= dx_in;
     own_enable <= !early | source.own;
     merged_h <= h_in;
     column <= up_column;
@@ -289,8 +284,8 @@ module sga_row
     .clk_compute (compute_clk),
     .up_h        (copy_h),
     .up_f        (copy_f),
+    .diag        (diag),
     .merge_x     (merge_x),
-    .merge_dx    (merge_dx),
     .own_enable  (own_enable),
     .open        (open),
     .extend      (extend),
@@ -309,20 +304,12 @@ module sga_row
   assign node_end = act & column.last;
   assign node_slot = column.node[6:0];
 
-  // Last column as H and the gap state d = min(H - E, 15) for the column
-  // store, and as H and the cost min(d + extend, open + extend) for the end
-  // registers, from which X is H less the cost.
+  // last column into the column store and the end registers
   logic [12:0] gap_state;
-  logic [3:0]  gap;
-  logic [4:0]  gap_cost;
-  logic [3:0]  cost;
 
   assign gap_state = {h[11], h} - {e[11], e};
-  assign gap = (gap_state > 13'd15) ? 4'd15 : gap_state[3:0];
-  assign gap_cost = {1'b0, gap} + {1'b0, extend};
-  assign cost = (gap_cost < open_extend) ? gap_cost[3:0] : open_extend[3:0];
-  assign col_word = {gap, h};
-  assign end_word = {cost, h};
+  assign col_word = {(gap_state > 13'd15) ? 4'd15 : gap_state[3:0], h};
+  assign end_word = {own_x, h};
 
   // best of the job in its last row
   logic               cand_valid;

@@ -75,12 +75,12 @@ module sga_row_group
   // merge slice signals
   logic               lane_end_now_vec [4];
   logic [3:0]         lane_end_now;
-  logic [15:0]        lane_end_word [4];
+  logic [23:0]        lane_end_word [4];
   logic [15:0]        lane_col_word [4];
   logic [3:0]         lane_entry_select [4];
   logic signed [11:0] lane_entry_x [4];
   logic signed [11:0] lane_entry_h [4];
-  logic [47:0]        lane_end_regs [4];
+  logic [71:0]        lane_end_regs [4];
 
   logic               node_end [4];
   logic [6:0]         node_slot [4];

@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: synth floorplan place ci-flow check-shift check-floorplan check-floorplan-bad congestion layout-image clean
 
@@ -36,11 +37,25 @@ congestion: $(BUILD)/3_place.odb
 	$(RUN_OPENROAD) flow/congestion.tcl > $(BUILD)/logs/congestion.log 2>&1 || { tail -20 $(BUILD)/logs/congestion.log; exit 1; }
 	@grep -h "^RESULT\|Total\|overflow" $(BUILD)/logs/congestion.log | tail -20
 
-layout-image: runs/sga_placed.png
+layout-image: runs/sga_placed.jpg
 
 # The image is drawn headless, through Qt's offscreen platform.
-runs/sga_placed.png: $(BUILD)/3_place.odb scripts/layout_image.tcl
+runs/sga_placed.jpg: $(BUILD)/3_place.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) scripts/layout_image.tcl > $(BUILD)/logs/layout_image.log 2>&1
 
 clean:
 	rm -rf $(BUILD) $(KIT)
+
+# CI: sign-off of the sources and bench, the flow to legalized placement with
+# its checks, the early sign-off run on that database, and the own checks
+CI_DB := $(BUILD)/3_3_detail_place.odb
+
+.PHONY: ci ci-signoff ci-early
+ci: ci-signoff ci-flow ci-early xcheck xcheck-bad
+	$(MAKE) DB=$(CI_DB) metrics metrics-bad
+
+ci-signoff:
+	signoff run signoff/sga.toml --only lock,design,bench,mutants,coverage
+
+ci-early: $(CI_DB)
+	signoff run signoff/sga.toml --early $(CI_DB)

@@ -55,3 +55,577 @@ saturated predecessor's term also loses to its own H - oe.
 For example, with match 2, mismatch 4, open 4 and extend 2 (the reset
 values), a 10-base gap costs 4 + 10 x 2 = 24, and a row whose H is 40 and
 whose E is -2048 stores d = 15.
+
+Units
+-----
+
+The data flows west to east. Jobs and graph windows enter on the west edge,
+the array runs from west to east in row groups of four rows, and results
+leave on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Job
+   * - Job queue
+     - ``u_job_queue``
+     - two-entry buffer on the job port
+   * - Graph loader
+     - ``u_graph_loader``
+     - writes load beats into the node table and base memory, and owns both
+       memory ports
+   * - Node table, base memory
+     - ``u_node_table``, ``u_base_mem``
+     - one 256 x 64 single-port macro each
+   * - Node sequencer
+     - ``u_array.u_seq``
+     - checks jobs, reads the node table ahead, fetches bases, schedules
+       column-store reads and issues one base per cycle
+   * - Row group *k*
+     - ``u_array.g_group[k].u_group``
+     - four rows with their PEs, the merge slice and the column macro
+       (``u_col_ram``, 128 x 64, two ports)
+   * - Result unit
+     - ``u_result_unit``
+     - buffer of ``RESULT_DEPTH`` results and the result port
+   * - Configuration
+     - ``u_config``
+     - ring node on ``ring_clk``, staged, committed and pending sets, the
+       handshake into ``clk``, the shadow and the working set
+
+``ROWS`` is 24 in this build (see Sizes and margins). The array takes any
+multiple of four from 24 to 32, with one column macro for every four rows.
+
+Compute core
+------------
+
+Columns (graph bases), predecessor reads and results all move down the array
+one row per cycle, so every row sees the same schedule, delayed by its own
+index. Times below are given in the frame of row 0: a column that row 0
+computes at cycle T is computed by row r at T + r, and a read or write that
+group 0 makes at cycle t is made by group k at t + 4k.
+
+Node schedule and cost
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer reads one node-table word per cycle, checks it and queues the
+decoded node. A schedule stage then turns each node into its issue cycles:
+first its L bases, one per cycle, then P - L bubbles when the node has more
+predecessors inside the job (P) than bases. A node therefore costs max(L, P)
+cycles, and the first base of a job follows the last cycle of the previous
+job with no gap. Predecessors outside the job are ignored and are not
+counted in P.
+
+The schedule is made eight cycles before a column reaches row 0. For a job's
+first node, which never has a predecessor inside the job, the path from the
+job transfer to row 0 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - job taken, node-table read of the first node
+   * - t + 1
+     - node decode and checks, written to the node queue
+   * - t + 2
+     - node loaded into the schedule stage
+   * - t + 3
+     - first base scheduled (predecessor sources decided, reads queued)
+   * - t + 4 to t + 9
+     - issue line, with the base word read at t + 7 and the base picked at t + 8
+   * - t + 10
+     - row 0 input stage (diagonal term and X)
+   * - t + 11
+     - row 0 computes the column
+
+The sequencer keeps the query and length of up to eleven jobs between
+transfer and the issue of their last column, which covers one-base jobs at
+one per cycle.
+
+Predecessor read path
+~~~~~~~~~~~~~~~~~~~~~
+
+For a predecessor read from the column store, the chain from the schedule
+to row 0 is five registered steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+     - Action
+   * - 1
+     - T - 8
+     - node's first base scheduled, source chosen, read queued
+   * - 2
+     - R - 1
+     - read picked, earliest deadline first, into the read register
+   * - 3
+     - R
+     - column macro read in group 0
+   * - 4
+     - R + 1
+     - lane merge into the node's entry
+   * - 5
+     - T - 1
+     - row 0 input stage takes the entry into X
+   * -
+     - T
+     - row 0 computes the node's first base
+
+The read cycle R lies between T - 6 and T - 3. Each lane keeps four entries,
+picked by T modulo four, because at most four nodes have reads in flight in
+one lane at a time. The first read of a node overwrites its entry and later
+ones keep the maximum.
+
+Read scheduling
+~~~~~~~~~~~~~~~
+
+Each read is released at T - 6 and due at T - 3, and the read register serves
+reads in node order, which is deadline order. This is always in time. Take
+any node n and the nodes after it up to some node b. Their reads that must be
+done by n's deadline are at most the reads of n + 1 to b minus the cycles
+between the two deadlines. Because a node's bubbles follow its bases,
+consecutive deadlines are exactly one node cost apart, and each node has at
+most as many reads as its cost. The excess is then at most the reads of node
+b minus the cost of node n, that is 4 - 1 = 3. Node n itself has at most its
+cost in reads, so at most four reads are due by its deadline, and the
+earliest of them falls at T - 6. A window shorter than four cycles fails for
+a one-base node followed by a node with four reads.
+
+Placing the bubbles before the bases instead, so that a node waits for its
+own reads, breaks this bound. In one of our random graphs a run of six nodes
+with 4, 3, 4, 1, 3 and 2 reads, most of them one base long, needed 17 reads
+in the 16 cycles from the first node's release to the last node's deadline.
+
+Predecessor sources
+~~~~~~~~~~~~~~~~~~~
+
+A node's last column is in a row's H and E registers one cycle after the row
+computes it, in that row's end registers one cycle later, and in the column
+macro only once the merge slice has gathered the four rows. Row 4k computes
+the last column at Z + 4k, row 4k + 3 holds it at Z + 4k + 4, and the word is
+written at Z + 4k + 4, so a read finds it from Z + 5 on in group-0 time. With
+Δ the number of cycles between a predecessor's last base and its node's first
+base, the sources are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Δ
+     - Source
+     - Merged
+   * - 1
+     - the PE's own H and E (the immediately preceding node)
+     - in the PE, through the own-term mask
+   * - 2
+     - the PE's own H and E
+     - in the input stage, one cycle before the PE
+   * - 3
+     - the PE's own H and E
+     - into the partial register, two cycles before the PE
+   * - 4 to 6
+     - end register 0, 1 or 2, counting the node ends after the predecessor
+       and at least four cycles before the first base
+     - into a partial register, two cycles before the PE
+   * - 7 or more
+     - column macro when it ended at R - 5 or earlier, else end register i,
+       where i counts the node ends after it and before R
+     - in the merge slice, at read cycle R
+
+Each row's end registers hold the X and H of its last four node ends, where
+X = max(E - extend, H - open - extend), shifted at every node end. Four are
+enough: a read finds a predecessor that is not yet in the macro among the
+ends from R - 4 to R - 1, and the partial merge finds one among the ends from
+T - 6 to T - 4. A predecessor comes from an end register when it ended 4 to
+10 cycles before its node (10 for a read at T - 6 of a node that ended at
+T - 10).
+
+The sequencer sends each first base's sources (the own-term mask, the
+previous, recent, end-register and merge-slice flags, the entry as one-hot
+and the boundary flag) down the rows in their own word, one cycle ahead of
+the column. Row r registers that word at T + r - 2, so its input stage reads
+only its own registers and never the column register of row r - 1. In the
+same cycle the row forms the partial register: the three end registers are
+ordered pairwise, and the own X of a predecessor three cycles back joins them
+last through a plain maximum.
+
+The input stage, at T + r - 1, takes the larger of the partial register and
+the merge-slice entry (or the virtual left column at a boundary) through a
+plain maximum. The own terms of a predecessor two cycles back arrive last,
+so E - extend and H - open - extend are ordered against that result with the
+three-input sum, as in the PE, and the winner is picked. The H side uses
+plain maxima throughout, because the own H is a register. The merged H of
+row r goes to row r + 1, whose diagonal term at the node's first base is
+max(own H[r][c-1], merged H[r]) + s. Both sums are formed while the two
+registers are compared. Row 0's diagonal always uses the virtual row above,
+H = 0.
+
+Each row keeps its own copy of match, mismatch, open, extend, open + extend
+and its virtual left column, and each merge lane its own copy of open, extend
+and open + extend. All of them are loaded while no job is in the array, so
+none of these registers fans out beyond its row or lane, and no timing
+exception is needed.
+
+PE loop
+~~~~~~~
+
+The PE holds H and E and receives, from its input stage, the diagonal term
+D, the merged X and the own-term mask, and, from row r - 1, copies of that
+row's H and F clocked by its own gate. E is the largest of E - extend,
+H - open - extend and X, and H the largest of those two own terms, D, X,
+F - extend and H(r-1) - open - extend. Every pair of these candidates is
+ordered straight from the registers with a three-input sum that folds in the
+constant (for example, E - extend is ahead of H - open - extend when
+E - H + open >= 0), and the result is picked one-hot from the saturated
+terms. Saturation keeps the order, so the pick is exact. This keeps one
+comparison between the registers and the mux, so the loop and the path from
+row r - 1 have the same depth.
+
+A mapping of one row group (group 3) with the flow's synthesis settings,
+timed at SS with 5% derate, 35 ps uncertainty, 0.8 fF of wire for each fanout
+pin, 150 ps for inputs from the neighbouring rows and ideal clocks, gives
+these worst slacks at 1,176 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Slack (ps)
+   * - PE, H
+     - 195
+   * - PE, E
+     - 264
+   * - copies of row r - 1
+     - 197
+   * - input stage, X
+     - 171
+   * - input stage, diagonal term
+     - 184
+   * - input stage, merged H
+     - 205
+   * - partial register
+     - 141
+   * - merge slice entry, from the macro read data
+     - 132
+   * - end registers
+     - 439
+
+The mapper sizes every path to the period, so these figures move by about
+150 ps between mapping runs. They are estimates, and wires of the placed
+slice come on top.
+
+Column store timing
+~~~~~~~~~~~~~~~~~~~
+
+At a node's last base, row 4k computes the last column at Z + 4k and its
+end-register data at Z + 4k + 1. The merge slice delays row 4k by three
+cycles, row 4k + 1 by two and row 4k + 2 by one, takes row 4k + 3 directly
+from its registers, and writes the word (H and d = min(H - E, 15) for each
+row) to slot ``node mod 128`` at Z + 4k + 4. A read and a write of one slot
+never meet, because a predecessor is read no earlier than the cycle after
+its write. A column-store word is turned back into X as H minus the smaller
+of d + extend and open + extend, since E - extend wins exactly when
+d <= open. The lane compares d with open to pick the cost, so the pick does
+not wait for the sum.
+
+Result path and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The job's last row (length - 1) keeps the job's best H with its node and
+offset, comparing one cycle after each column, so the compare is not in the
+loop. After the job's last column it starts the result down a chain of
+result registers, one row per cycle and one cycle behind that column. Since
+jobs end in issue order, and a row's result register is written either by
+the row above or by its own tracker and never by both in one cycle, results
+leave the last row in job order, at most one per cycle. The job's tag waits
+in a FIFO of ``RESULT_DEPTH`` entries and joins the result word as it leaves.
+
+The core starts a job only against a result credit. A credit is held from
+the job's transfer at cycle t until the result unit returns it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - job transfer, credit taken
+   * - t + 10 + ``ROWS``
+     - last row computes a one-base job
+   * - t + 11 + ``ROWS``
+     - tracker compares and starts the result
+   * - t + 12 + ``ROWS``
+     - result leaves the core
+   * - t + 13 + ``ROWS``
+     - result on the port, taken with ``result_ready`` high
+   * - t + 14 + ``ROWS``
+     - ``result_release``, credit back at the end of the cycle
+   * - t + 15 + ``ROWS``
+     - the credit can start a job
+
+Back-to-back one-base jobs of length ``ROWS`` start one per cycle, so they
+need ``RESULT_DEPTH`` >= ``ROWS`` + 15 (47 for 32 rows). The block uses
+``ROWS`` + 16, one entry of margin. In simulation 300 such jobs took 300
+cycles with ``ROWS`` + 15 and 306 cycles with ``ROWS`` + 14.
+
+Checked inputs
+~~~~~~~~~~~~~~
+
+A job with error 1, 2 or 6 sends one token column down the array in its own
+place. It costs one issue cycle, computes nothing and returns its result from
+row 0. A node with error 3, 4 or 5 is replaced by a token that ends its job.
+Nodes of that job that were already read are then dropped from the node
+queue, one per cycle, so a bad node that is not its job's last costs one idle
+issue cycle for each such node.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every datapath and column register is behind a clock gate whose enable comes
+from a register of the control pipeline and is ORed with the synchronised
+reset. Each row gates its input stage with the flag that a column enters it,
+its PE with the flag that it computes a column, its job registers with the
+job's first column, and its partial merge, tracker and result register with
+their own flags. A row whose query base is beyond the job's length receives
+no column, so its gates stay closed and its copies of row r - 1's H and F
+stay still. The scoring values and the virtual left columns are copied into
+each row and merge lane while no job is in the array, and are static while
+one is.
+
+Job queue
+---------
+
+The job queue is a two-entry buffer between the job port and the node
+sequencer. Every job is accepted into the entry that the write pointer
+selects. The sequencer sees the entry under the read pointer as the head,
+and takes it when no load is open, the working set is settled and it holds a
+free result entry. Only bits 101:0 of the job word are stored. The reserved
+bits reach the sequencer as zero.
+
+``job_ready`` is a register. Each cycle it is loaded with what the next cycle
+will allow: at least one entry free after this cycle's transfer and take, and
+the port open in the configuration unit's next state. With the sequencer
+taking one job per cycle, ``job_ready`` stays high and the port runs at one
+job per cycle. When both entries fill, ``job_ready`` falls in the next cycle.
+The port is closed from the edge on which a new shadow fills until the edge
+on which it becomes the working set, and before the first working set after
+a compute reset.
+
+Graph loader
+------------
+
+The graph loader owns the ports of both table memories. Every accepted beat
+is registered and written in the next cycle into the node table (target 0)
+or the base memory (target 1). One beat per cycle is sustained for as long
+as the source offers them. In any other cycle the sequencer's read address
+and enable pass through to the memories.
+
+A load opens with an accepted beat that carries the first flag and closes
+with one that carries the last flag. ``graph_ready`` is a register. While a
+load is open it stays high. While no load is open it is high only if, in the
+next cycle, the job queue will be empty, the sequencer is not taking a job
+and ``seq_busy`` is low. A first beat therefore transfers only when no job
+is queued and every base of every started job has been issued. A job that
+transfers in the same cycle as a first beat waits in the queue.
+
+From the first beat until the cycle in which the last beat is written, the
+loader holds every job back. A job that starts after that cycle reads the
+new window. The window is marked valid by the write of the last beat, and a
+compute reset marks it invalid. A first beat does not clear it, because no
+job can start while a load is open. Since no job starts during a load and no
+first beat is taken while the sequencer still reads, a loader write and a
+sequencer read never fall in the same cycle. An assertion in the loader
+checks this in simulation.
+
+Configuration ring and handshake
+--------------------------------
+
+The ring node runs on ``ring_clk``. It registers each incoming flit once and
+acts on it in the same cycle, so a flit spends exactly one ``ring_clk`` cycle
+in each instance. Writes go to the staged set. A commit checks the staged
+set, copies it into the committed set and raises the request of a
+four-phase handshake. The ring domain holds 74 flip-flops: the flit register,
+the staged, committed and pending sets, three control bits, two
+synchronisers and the reset synchroniser.
+
+The committed set never changes while the request or the synchronised
+acknowledge is high. A commit in that time is kept as pending together with
+its own copy of the staged values, and a later one replaces it. When request
+and acknowledge are both low, a pending commit is moved into the committed
+set and starts its handshake. If a new commit arrives on that same edge, it
+becomes the next pending commit.
+
+In the compute domain the request passes a two-stage synchroniser. In the
+first cycle in which the synchronised request is high and the shadow is
+empty, the committed set is copied into the shadow. If the request is still
+high three cycles later, the shadow is marked full and the acknowledge is
+raised. If it falls earlier, the copy is dropped. The acknowledge falls once
+the synchronised request is low. The committed set crosses as held data. It
+changes on the edge on which the request rises and then stays stable until
+the acknowledge has been seen to fall. The synchroniser gives the data at
+least one ``clk`` cycle to arrive before the copy, which the crossing's
+maximum delay of one ``clk`` period covers. The three-cycle confirmation
+rejects any copy taken while the request was already falling, for example
+under a ring reset.
+
+A full shadow closes the job port on the same edge, and no job starts while
+it is full. It becomes the working set at the first edge on which it has
+been full for at least one cycle and ``array_busy`` is low. The cycle of
+waiting covers a job taken on the edge on which the shadow filled, whose
+``array_busy`` rises one cycle later. While the shadow is full, the compute
+side takes no new request, so a commit behind it waits in the ring domain.
+
+A typical commit, with the array idle, runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Delay
+   * - commit flit sampled, request rises
+     - ``ring_clk``
+     - 0
+   * - shadow copied
+     - ``clk``
+     - third edge after the request rises
+   * - shadow full, acknowledge rises, job port closed
+     - ``clk``
+     - third edge after the copy
+   * - working set applied, job port open
+     - ``clk``
+     - second edge after the shadow filled
+   * - request falls
+     - ``ring_clk``
+     - third edge after the acknowledge rises
+   * - acknowledge falls
+     - ``clk``
+     - third edge after the request falls
+   * - ``busy`` falls
+     - ``ring_clk``
+     - second edge after the acknowledge falls
+
+A whole handshake therefore takes about six ring cycles.
+
+After a compute reset the compute side raises its reload request. It is
+synchronised into the ring domain, and when the handshake there is idle and
+nothing is pending, the ring raises its request without changing the
+committed set. The reload request falls with the acknowledge of the next
+completed handshake, whichever commit started it.
+
+Result unit
+-----------
+
+The result unit holds ``RESULT_DEPTH`` results (ROWS + 16, so 48 in this
+build). One is in a head register that drives ``result_valid`` and
+``result_data``, and the rest form a circular buffer behind it. A result
+from the array goes straight into the head when the head is empty or
+leaving and the buffer is empty, and into the buffer otherwise. Only bits
+51:0 are stored, and bits 63:52 of ``result_data`` are driven as zero.
+
+A result entry is reserved by the core when a job starts. The core returns
+it for each ``result_release`` pulse, which follows a result transfer on the
+port by exactly one cycle. The unit therefore never holds more than
+``RESULT_DEPTH`` results, and an assertion checks this. ``result_data`` is
+held while ``result_valid`` is high and ``result_ready`` low.
+
+Resets
+------
+
+Each domain has a two-stage reset synchroniser whose flip-flops are the only
+ones that take the pin's reset asynchronously. Its output is asserted as
+soon as the pin falls and released two clock edges after the pin rises.
+Every other flip-flop resets synchronously from it. Only control state is
+reset. Data registers (job entries, load beat, result entries, shadow and
+working set, pending set, ring flit data) are not. ``job_ready``,
+``graph_ready``, ``result_valid`` and ``ring_out_valid`` are their registers
+masked by the synchronised reset, so they fall as soon as the pin falls and
+stay low until the domain has left reset.
+
+.. list-table:: Release after a reset, counting rising edges from the pin's rise
+   :header-rows: 1
+
+   * - Signal
+     - Edge after which it can first be high
+   * - compute flip-flops out of reset
+     - ``clk`` edge 3 (edges 1 and 2 still reset)
+   * - ``graph_ready``
+     - ``clk`` edge 3, so a beat can transfer at edge 4
+   * - ``job_ready``
+     - ``clk`` edge C + 5, where C is the first edge from edge 3 on at which
+       the synchronised request is high
+   * - ring flit taken
+     - ``ring_clk`` edge 3 (flits at edges 1 and 2 are dropped)
+
+C is 3, so ``job_ready`` rises after ``clk`` edge 8, when ``rst_n`` was low
+for more than three ``ring_clk`` cycles and three ``clk`` cycles while the
+ring was out of reset with its handshake idle. After a shorter compute reset
+the reload request still has to cross into the ring and back. ``job_ready``
+then rises no later than three ``ring_clk`` cycles plus nine ``clk`` cycles
+after ``rst_n`` fell, and never before ``clk`` edge 8. With ``ring_clk`` at
+100 MHz that is at most 35 ``clk`` cycles. The counts assume that the pin
+rises at least a setup time before edge 1. A pin edge closer to the clock
+edge may add one edge.
+
+A compute reset alone empties the job queue, closes any open load, marks the
+window invalid, empties the result unit and clears the shadow and the working
+set's valid flag. Both memories keep their contents. The ring keeps its
+staged and committed sets and answers the reload request as above. A
+handshake that was under way when the compute reset came is either finished
+by the compute side after the reset or, if its request falls within the
+three-cycle confirmation, dropped and replaced by the reload.
+
+A ring reset alone returns the staged and committed sets to their defaults,
+clears ``pending``, ``refused`` and the request, and drops the flit in the
+register. The compute domain keeps its working set, its shadow and its jobs.
+If its acknowledge was high, it falls once the synchronised request is seen
+low, and a commit made after the ring reset starts a fresh handshake. The
+synchronisers are not reset. They settle within two edges of their own
+clock.
+
+Clock gating
+------------
+
+Every register bank of the periphery sits behind its own clock gate, an
+integrated gate of the kit with its test enable on ``scan_en``. Each gate is
+enabled only in cycles in which its registers load, and every gate is also
+enabled while its domain's synchronised reset is asserted, so that gated
+control registers reset. The gates and their enables are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Enabled when
+   * - job entry 0 and job entry 1 (102 bits each)
+     - ``clk``
+     - a job transfers into that entry
+   * - load beat (74 bits)
+     - ``clk``
+     - a beat to be written transfers
+   * - each of the 47 result buffer entries (52 bits)
+     - ``clk``
+     - a result is written into that entry
+   * - result head (52 bits)
+     - ``clk``
+     - the head is free and a result is available
+   * - shadow and working set (16 bits each)
+     - ``clk``
+     - copy, and apply
+   * - flit register (17 bits)
+     - ``ring_clk``
+     - a flit arrives or the register holds one
+   * - staged halves (8 bits each), committed set, pending set (16 bits each)
+     - ``ring_clk``
+     - a write to that half, a handshake start with new values, a pending
+       capture
+
+Of the periphery's 2,921 flip-flops, 2,871 (98%) are gated. The 50 on free
+clocks are the pointers, counts and flags that decide the enables, the
+synchronisers and the reset synchronisers.

@@ -10,7 +10,6 @@ source $platform/setRC.tcl
 set text [report_to shift_check_setup.txt {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }]
-set untimed 0
 foreach line [split $text "\n"] {
   if {[string match "Warning:*" $line]} {
     puts $line

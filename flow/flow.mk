@@ -104,7 +104,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash $(CELL_LIBS)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" ROWS="$(ROWS)" TMPDIR=/tmp \
 	  $(YOSYS) -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
-	@grep -A60 "=== design hierarchy ===\|Chip area" $(BUILD)/reports/1_synth_stat.txt | tail -5 || true
+	@grep -m1 "Chip area" $(BUILD)/reports/1_synth_stat.txt
 
 # Floorplan: outline, macros, pins, taps, then scan flops, then the grid
 define openroad_stage
@@ -133,3 +133,80 @@ $(BUILD)/reports/check_floorplan.txt: $(BUILD)/$(CHECK_STAGE).odb scripts/check_
 	  || { grep "^FAIL\|^CHECK\|rror" $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@cp $(BUILD)/logs/check_floorplan.log $@
 	@grep "^CHECK" $@
+
+# Kit views, fast corner, for hold from the clock tree on
+FAST_LIB_NAMES := $(subst _SS_,_FF_,$(LIB_NAMES))
+export FAST_CELL_LIBS := $(addprefix $(KIT)/lib/,$(addsuffix .lib,$(FAST_LIB_NAMES)))
+
+# Clock tree
+export CLOCK_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
+export SETUP_MARGIN := 0
+export HOLD_MARGIN := 10
+export RING_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export RING_DELAY_BUDGET := 2000
+
+# Routing
+export MIN_CLOCK_LAYER := M4
+export GRT_ADJUSTMENT := 0.25
+export DETAILED_ROUTE_ITERATIONS := 64
+
+# Finishing
+export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+LATE_SETTINGS = $(foreach name,CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_BUFFER \
+  SETUP_MARGIN HOLD_MARGIN RING_DELAY_CELLS RING_DELAY_BUDGET MIN_CLOCK_LAYER GRT_ADJUSTMENT \
+  DETAILED_ROUTE_ITERATIONS FILL_CELLS,$(name)=$($(name)))
+LATE_TCL := flow/corners.tcl
+
+# Clock tree, routing and finishing, at the slow and fast corners
+define late_stage
+$(BUILD)/$(1).hash: $(2) FORCE
+	$$(call stamp,$(2) $(COMMON_TCL) $(LATE_TCL) $(SDC_FILES),$$(FLOW_SETTINGS) $$(LATE_SETTINGS))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).hash $(CELL_LIBS) $(FAST_CELL_LIBS)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$$(RUN_OPENROAD) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; rm -f $$@; exit 1; }
+	@if grep -E "$$(UNMATCHED)" $(BUILD)/logs/$(1).log; then rm -f $$@; echo "a constraint matches nothing"; exit 1; fi
+	@grep -h "^RESULT" $(BUILD)/logs/$(1).log || true
+endef
+
+$(eval $(call late_stage,4_1_clock_tree,$(BUILD)/3_place.odb flow/clock_tree.tcl,flow/clock_tree.tcl))
+$(eval $(call late_stage,4_2_ring_hold,$(BUILD)/4_1_clock_tree.odb flow/ring_hold.tcl,flow/ring_hold.tcl))
+$(eval $(call late_stage,4_cts,$(BUILD)/4_2_ring_hold.odb flow/cts_repair.tcl,flow/cts_repair.tcl))
+$(eval $(call late_stage,5_1_global_route,$(BUILD)/4_cts.odb flow/global_route.tcl,flow/global_route.tcl))
+$(eval $(call late_stage,5_route,$(BUILD)/5_1_global_route.odb flow/detail_route.tcl,flow/detail_route.tcl))
+$(eval $(call late_stage,6_final,$(BUILD)/5_route.odb flow/finish.tcl,flow/finish.tcl))
+
+$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+	@test -f $@
+
+# Stream
+# KLayout finds the LEFs relative to the DEF's folder, so its technology file
+# is written beside the DEF. The fake SRAMs have no layout and stay empty.
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(BUILD) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_stream.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/6_stream.log; rm -f $@.tmp; exit 1; }
+	@mv -f $@.tmp $@
+	@grep -h "ERROR\|WARNING" $(BUILD)/logs/6_stream.log || true
+
+# Timing views, one corner a session, with the LEF abstract
+$(BUILD)/sga_SS.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(CELL_LIBS)
+	VIEW_CORNER=SS $(RUN_OPENROAD) flow/views.tcl > $(BUILD)/logs/6_views_SS.log 2>&1 || { tail -20 $(BUILD)/logs/6_views_SS.log; exit 1; }
+	@grep -h "^RESULT" $(BUILD)/logs/6_views_SS.log
+
+$(BUILD)/sga.lef: $(BUILD)/sga_SS.lib
+	@test -f $@
+
+$(BUILD)/sga_FF.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(FAST_CELL_LIBS)
+	VIEW_CORNER=FF $(RUN_OPENROAD) flow/views.tcl > $(BUILD)/logs/6_views_FF.log 2>&1 || { tail -20 $(BUILD)/logs/6_views_FF.log; exit 1; }
+	@grep -h "^RESULT" $(BUILD)/logs/6_views_FF.log

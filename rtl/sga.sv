@@ -1,6 +1,6 @@
 // Manihiki-SGA gap-fill aligner, top level
 module sga #(
-  parameter int ROWS = 32
+  parameter int ROWS = 24
 ) (
   // compute clock and reset
   input  logic         clk,

@@ -4,7 +4,7 @@
 module sga_core
   import sga_core_pkg::*;
 #(
-  parameter int ROWS = 32,
+  parameter int ROWS = 24,
   parameter int RESULT_DEPTH = ROWS + 16
 ) (
   input  logic         clk,

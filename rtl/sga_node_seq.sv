@@ -8,7 +8,7 @@
 module sga_node_seq
   import sga_core_pkg::*;
 #(
-  parameter int ROWS = 32
+  parameter int ROWS = 24
 ) (
   input  logic              clk,
   input  logic              rst,

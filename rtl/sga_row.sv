@@ -10,7 +10,7 @@ module sga_row
   import sga_core_pkg::*;
 #(
   parameter int ROW = 0,
-  parameter int ROWS = 32
+  parameter int ROWS = 24
 ) (
   input  logic               clk,
   input  logic               rst,

@@ -3,7 +3,7 @@ module sga_row_group
   import sga_core_pkg::*;
 #(
   parameter int GROUP = 0,
-  parameter int ROWS = 32
+  parameter int ROWS = 24
 ) (
   input  logic               clk,
   input  logic               rst,

@@ -1,3 +1,7 @@
 run,rows,stage,synth_cells,std_cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,slvt_pct,record
 r01,32,3_place (repair_design only),166048,19871,260.604 x 186.300,52.0,-381.3,-586.2,-292.9,not run,not run,18.3,r01_first_placement.rst
 r02,32,3_place,170872,22641,263.844 x 188.730,52.8,-142.4,-89.8,-279.7,0,not run,18.0,r02_setup_repair.rst
+r03,32,3_place,192048,25834,279.342 x 199.530,52.9,5.9,0.0,-294.1,0,not run,18.1,r03_timing_met.rst
+r04a,32,1_synth,170394,21082,not run,not run,not run,not run,not run,not run,not run,not run,r04_rows_trial.rst
+r04b,24,1_synth (ABC crashed),not run,not run,not run,not run,not run,not run,not run,not run,not run,not run,r04_rows_trial.rst
+r04c,24,1_synth (no dch),151588,18533,not run,not run,not run,not run,not run,not run,not run,not run,r04_rows_trial.rst

@@ -5,4 +5,4 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -width 900 {*}$options runs/sga_placed.png
+save_image -width 1200 {*}$options runs/sga_placed.jpg

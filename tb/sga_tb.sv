@@ -6,7 +6,7 @@ module sga_tb;
   import sga_model_pkg::*;
   import sga_bench_pkg::*;
 
-  localparam int ROWS = 32;
+  localparam int ROWS = 24;
   localparam int RESET_ACTS = 4;
   localparam real RING_HALF_NS = 5.0;
   localparam int STALL_LIMIT = 20000;

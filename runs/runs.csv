@@ -5,3 +5,4 @@ r03,32,3_place,192048,25834,279.342 x 199.530,52.9,5.9,0.0,-294.1,0,not run,18.1
 r04a,32,1_synth,170394,21082,not run,not run,not run,not run,not run,not run,not run,not run,r04_rows_trial.rst
 r04b,24,1_synth (ABC crashed),not run,not run,not run,not run,not run,not run,not run,not run,not run,not run,r04_rows_trial.rst
 r04c,24,1_synth (no dch),151588,18533,not run,not run,not run,not run,not run,not run,not run,not run,r04_rows_trial.rst
+r05,24,3_place,131247,16239,236.628 x 169.020,52.9,3.5,0.0,not run,not run,not run,20.9,r05_rows24_placed.rst

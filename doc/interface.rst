@@ -9,7 +9,7 @@ recurrence and the units behind the ports are in the specification.
 
 Bases are coded A = 0, C = 1, G = 2, T = 3. Scores are 12-bit two's
 complement and saturate at -2048 and +2047. ``ROWS`` is the array length
-(32 in this build).
+(24 in this build).
 
 Ports
 -----
@@ -214,8 +214,9 @@ leave in job order, exactly one for each job. ``result_data`` is held while
 The job is checked as its nodes are read. A job with code 1, 2 or 6 issues no
 bases. With code 3, 4 or 5 it stops issuing at the bad node. Either way it
 returns its result in its own place with the score, node and offset fields at
-zero. Where a job has several faults, the first met in the order of the table
-above is reported (codes 3 to 5 at the first bad node, in node order).
+zero. Codes 1, 2 and 6 are checked in that order when the job starts, so a job
+with one of them reads no node. Codes 3, 4 and 5 are checked in that order at
+each node, and the first bad node decides.
 
 Configuration ring
 ------------------

@@ -2,7 +2,7 @@ Manihiki-SGA specification
 ==========================
 
 Manihiki-SGA aligns the read segment between two chained anchors to the
-window of the pangenome graph that joins them. A job brings up to 32 query
+window of the pangenome graph that joins them. A job brings up to ``ROWS`` query
 bases and a range of nodes in the loaded window. The block streams the
 window's bases in topological order, one per cycle, through a linear systolic
 array of ``ROWS`` processing elements (PEs), one for each query base, and
@@ -369,7 +369,7 @@ the job's transfer at cycle t until the result unit returns it:
      - the credit can start a job
 
 Back-to-back one-base jobs of length ``ROWS`` start one per cycle, so they
-need ``RESULT_DEPTH`` >= ``ROWS`` + 15 (47 for 32 rows). The block uses
+need ``RESULT_DEPTH`` >= ``ROWS`` + 15 (39 for 24 rows). The block uses
 ``ROWS`` + 16, one entry of margin. In simulation 300 such jobs took 300
 cycles with ``ROWS`` + 15 and 306 cycles with ``ROWS`` + 14.
 
@@ -383,8 +383,8 @@ Nodes of that job that were already read are then dropped from the node
 queue, one per cycle, so a bad node that is not its job's last costs one idle
 issue cycle for each such node.
 
-Clock gating
-~~~~~~~~~~~~
+Gating in the array
+~~~~~~~~~~~~~~~~~~~
 
 Every datapath and column register is behind a clock gate whose enable comes
 from a register of the control pipeline and is ORed with the synchronised
@@ -521,7 +521,7 @@ completed handshake, whichever commit started it.
 Result unit
 -----------
 
-The result unit holds ``RESULT_DEPTH`` results (ROWS + 16, so 48 in this
+The result unit holds ``RESULT_DEPTH`` results (ROWS + 16, so 40 in this
 build). One is in a head register that drives ``result_valid`` and
 ``result_data``, and the rest form a circular buffer behind it. A result
 from the array goes straight into the head when the head is empty or
@@ -609,7 +609,7 @@ control registers reset. The gates and their enables are:
    * - load beat (74 bits)
      - ``clk``
      - a beat to be written transfers
-   * - each of the 47 result buffer entries (52 bits)
+   * - each of the 39 result buffer entries (52 bits)
      - ``clk``
      - a result is written into that entry
    * - result head (52 bits)
@@ -626,6 +626,166 @@ control registers reset. The gates and their enables are:
      - a write to that half, a handshake start with new values, a pending
        capture
 
-Of the periphery's 2,921 flip-flops, 2,871 (98%) are gated. The 50 on free
+At 32 rows the periphery had 2,921 flip-flops, of which 2,871 (98%) were
+gated. The 50 on free
 clocks are the pointers, counts and flags that decide the enables, the
 synchronisers and the reset synchronisers.
+
+Clocks, scan and test
+---------------------
+
+``clk`` drives the compute domain and every macro. ``ring_clk`` drives only
+the ring node and its registers, and the two are asynchronous. Three signals
+cross, each through a two-stage synchroniser: the request from the ring, and
+the acknowledge and the reload request from the compute side. The committed
+set crosses as held data, qualified by the request. Each reset has its own
+reset synchroniser. In the constraints every crossing path carries a
+``set_max_delay`` of one compute period with ``-ignore_clock_latency`` and a
+``set_false_path -hold``, each with its reason.
+
+Every flop except the synchroniser stages is a scan flop. The flow swaps the
+plain flops for ASAP7's SDFH after the floorplan and stitches eight chains on
+``clk`` and one on ``ring_clk`` by location after global placement. SDFH has
+only an inverting output, so a chain of odd length returns its pattern
+inverted at ``scan_out``. In the ``shift`` mode both clocks run at 100 MHz
+with ``scan_en`` high, and every clock gate passes the clock through its test
+enable. ``scan_mode`` is a port of the block for the chip's test controller
+and drives no logic inside it.
+
+The ring domain has 74 flops. With 300 ps of clock uncertainty for hold in
+both modes, each of its endpoints needs about 270 ps of added delay at the
+fast corner, which the flow builds from the kit's delay cells.
+
+Clock gating is written into the RTL through ``sga_clock_gate``, a wrapper of
+the kit's integrated clock gate. At placement (run r05) 97.9% of the flops are
+behind a gate. The 406 free flops are the control registers that decide the
+gates' enables, the valids and the credit and pointer counters.
+
+Floorplan
+---------
+
+The outline comes from the first synthesis at 24 rows. The standard cells
+take 17,704 um2 after the scan swap and the macros 3,090 um2
+(6 x 281 + 2 x 702). At 52% starting utilization the core is 39,990 um2, so
+at 1.4:1 it is 169.0 um high and 236.6 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Contents
+   * - west, 45 um
+     - port registers, job queue, graph loader and node sequencer; the node
+       table macro flush with the north edge and the base memory flush with
+       the south edge, both 14.4 um from the west edge, pins facing east
+   * - array, six slices of 29.3 um
+     - row group *k* in slice *k* from the west; its column macro at the
+       slice's east end, flush north for even *k* and south for odd *k*,
+       pins facing west into the slice
+   * - east, 16 um
+     - result unit, against the result pins
+
+Macros on one edge stand 50.2 um apart, and every channel beside a macro is
+wider than 14 um, so every row gets its taps. Cells keep a 2 um halo from
+each macro.
+
+The job port takes the upper half of the west edge and the graph-load port
+the lower half, with ``clk`` and ``rst_n`` between them. Results leave on
+the east edge. The ring and the scan controls sit on the south edge under the
+west zone, and the pins of chain *k* under the *k*-th eighth of the south
+edge.
+
+Signals route on M2 to M7. A third of the M7 tracks, 20 in every 60, is
+obstructed in stripes across the whole block for the chip's buses.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps in the
+free tracks of every second bus period, and M8 and M9 straps of 1.6 um at
+21.6 um. The M9 straps are the block's supply pins, and its static drop is
+measured from them. Over each SRAM, M5 straps at 1.08 um cross the macro's
+M4 supply rails, because the SRAMs draw most of the block's current on a
+small area. The chip's own drop down to the M9 pins comes on top of the
+block's.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - ``ROWS``
+     - 24
+     - At 32 rows synthesis gave 170,394 cells, over three times the planned
+       53,000 and near the size bar of 159,000. 24 is the allowed length
+       nearest the plan (131,247 cells).
+   * - PE loop budget
+     - about 1,000 ps
+     - 1,176 ps less 35 ps of uncertainty, about 30 ps of setup, about
+       55 ps of clock to output and 5% derate on the rest. The loop had
+       420 ps of slack at placement in run r03.
+   * - ``RESULT_DEPTH``
+     - 40
+     - A credit is held for ``ROWS`` + 15 cycles from the job's transfer,
+       so back-to-back one-base jobs need ``ROWS`` + 15 entries. One more is
+       kept as margin.
+   * - Shortest window at one base per cycle
+     - one base
+     - The credits cover one-base jobs started every cycle, and a node costs
+       max(L, P) cycles with P counted inside the job.
+   * - End registers
+     - four per row
+     - A predecessor comes from them when it ended 4 to 10 cycles before its
+       node (see Predecessor sources).
+   * - Node-table lookahead
+     - eight cycles
+     - A column-store read may move three cycles ahead of its node, and the
+       schedule runs five stages before row 0.
+
+Verification
+------------
+
+The reference model (``model/sga_model_pkg.sv``) is an untimed SystemVerilog
+package written from this specification. The testbench (``tb/``) drives all
+ports, checks every result in order against the model and runs twelve tests,
+chosen by ``+test=``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - back-to-back ``ROWS``-base jobs over windows with bubbles of two to
+       four one-base alleles; prints ``FIGURE bases_per_cycle``
+   * - ``quarter``, ``idle``
+     - 8-base queries at the same job rate, and no jobs; power activity
+   * - ``predecessors``
+     - long three- and four-allele bubbles, joins right after a one-base
+       node, every predecessor distance from 1 to 12, read pile-ups
+   * - ``resets``
+     - each reset alone in mid-traffic, during staging and at every phase of
+       the handshake
+   * - ``loads``
+     - a job and a first beat in one cycle, jobs during a load, a compute
+       reset during a load
+   * - ``errors``
+     - every bad input between good jobs
+   * - ``mixed``
+     - mixed query lengths over windows of one to seven bases with result
+       backpressure
+   * - ``first_access``
+     - ring flits at each edge after a ring reset, port access in the first
+       cycle after a compute reset
+   * - ``config``
+     - status, pending and refused commits, hop forwarding, gap state
+   * - ``random``, two seeds
+     - mixed traffic with commits, resets, backpressure and bad jobs
+
+The workload's rate is measured at the ports. A copy of its first job runs
+alone to give the fixed latency F, and the rate is the total bases over the
+cycles from the first transfer to the last result, less F.

@@ -37,6 +37,23 @@ set target_table_west 14.0
 set target_clk_chains 8
 set target_ring_chains 1
 
+# Array length
+# The flow's ROWS setting wins, else the top's default, with one column macro
+# for every four rows.
+set rows ""
+if {[info exists ::env(ROWS)]} {
+  set rows $::env(ROWS)
+}
+if {$rows eq ""} {
+  set file [open rtl/sga.sv]
+  set found [regexp {parameter\s+int\s+ROWS\s*=\s*(\d+)} [read $file] -> rows]
+  close $file
+  if {!$found} {
+    error "no default ROWS in rtl/sga.sv"
+  }
+}
+set target_groups [expr {$rows / 4}]
+
 # Flow settings
 check setting_utilization [expr {$::env(CORE_UTILIZATION) == $target_utilization}] "CORE_UTILIZATION $::env(CORE_UTILIZATION), target $target_utilization"
 check setting_aspect [expr {$::env(CORE_ASPECT) == $target_aspect}] "CORE_ASPECT $::env(CORE_ASPECT), target $target_aspect"
@@ -105,7 +122,7 @@ foreach inst [$block getInsts] {
     check macro_known 0 "$name of $master has no place in the floorplan"
   }
 }
-check macro_count [expr {[llength $macros] == 10 && [dict size $columns] == 8 && $node_table ne "" && $base_memory ne ""}] "[llength $macros] macros, [dict size $columns] column macros"
+check macro_count [expr {[llength $macros] == $target_groups + 2 && [dict size $columns] == $target_groups && $node_table ne "" && $base_memory ne ""}] "[llength $macros] macros, [dict size $columns] column macros, [expr {$target_groups + 2}] and $target_groups expected for $rows rows"
 
 # Which edge a macro's signal pins are on, after its orientation
 proc pin_edge {inst} {
@@ -152,7 +169,7 @@ foreach inst $macros {
 set flush 0.1
 set array_left [expr {$core_left + $::env(WEST_ZONE)}]
 set array_right [expr {$core_right - $::env(EAST_ZONE)}]
-set slice [expr {($array_right - $array_left) / 8}]
+set slice [expr {($array_right - $array_left) / $target_groups}]
 dict for {group inst} $columns {
   lassign [macro_box $inst] x0 y0 x1 y1
   set name [$inst getName]

@@ -199,6 +199,129 @@ package sga_bench_pkg;
     end
   endfunction
 
+  // A join whose alleles copy one template, some with one substitution, so that their
+  // scores at the join tie or nearly tie. Fillers off the source between and after the
+  // alleles move the allele ends over every predecessor source. A packed join has three
+  // or four one-base alleles that end two to six cycles before it, in the own and end
+  // registers, and is short, so that one query crosses several of them.
+  function automatic int add_tie_join(bit packed_ends);
+    int source;
+    int length;
+    int alleles;
+    int ends [4];
+    int trailing;
+    logic [1:0] template [3];
+    source = add_successor(packed_ends ? random_range(1, 2) : random_range(2, 6));
+    length = packed_ends ? 1 : random_range(1, 3);
+    alleles = packed_ends ? random_range(3, 4) : random_range(2, 4);
+    for (int i = 0; i < 3; i++)
+      template[i] = random_base();
+    for (int a = 0; a < alleles; a++) begin
+      int fillers;
+      int address;
+      fillers = packed_ends ? int'(random_range(0, 7) == 0) : random_range(0, 2);
+      for (int f = 0; f < fillers; f++)
+        void'(add_node(packed_ends ? 1 : random_range(1, 6), 1, source));
+      ends[a] = add_node(length, 1, source);
+      address = node_address(image.table_word[ends[a]]);
+      for (int i = 0; i < length; i++)
+        set_image_base(address + i, template[i]);
+      if (random_range(0, 1) == 1)
+        set_image_base(address + random_range(0, length - 1), random_base());
+    end
+    if (packed_ends) begin
+      trailing = (random_range(0, 2) == 0) ? random_range(1, 4) : 6 - alleles;
+      void'(add_node(trailing, 1, source));
+    end else begin
+      trailing = random_range(0, 3);
+      for (int f = 0; f < trailing; f++)
+        void'(add_node(random_range(1, 3), 1, source));
+    end
+    return add_node(packed_ends ? random_range(1, 3) : random_range(4, 8), alleles, ends[0], ends[1],
+                    ends[(alleles > 2) ? 2 : 0], ends[(alleles > 3) ? 3 : 0]);
+  endfunction
+
+  // A random successor of a node, or -1.
+  function automatic int random_successor(int node);
+    int choices [$];
+    for (int next = node + 1; next < image_nodes && next - node <= 127; next++) begin
+      logic [63:0] word;
+      word = image.table_word[next];
+      for (int i = 0; i < node_pred_count(word) && i < 4; i++)
+        if (node_pred(word, i) == node) begin
+          choices.push_back(next);
+          break;
+        end
+    end
+    if (choices.size() == 0)
+      return -1;
+    return choices[random_range(0, choices.size() - 1)];
+  endfunction
+
+  // Job that crosses from a random predecessor into the join at a random row. Rows up to
+  // the boundary row follow a path that ends with the predecessor, and the rows below
+  // follow the join and its successors, skipping up to two of the join's first bases
+  // so that the alignment opens a graph gap at the boundary. The query ends one to three
+  // rows below the boundary, so that a wrong merge reaches the result, and the node range
+  // covers only the path.
+  function automatic logic [127:0] boundary_job(int join_node, int rows);
+    logic [1:0] bases [$];
+    logic [63:0] word;
+    logic [63:0] query;
+    int bound;
+    int first;
+    int last;
+    int row;
+    int length;
+    int skip;
+    int node;
+    word = image.table_word[join_node];
+    bound = (join_node > 40) ? join_node - 40 : 0;
+    row = random_range(0, rows - 2);
+    length = row + 2 + random_range(0, 2);
+    if (length > rows)
+      length = rows;
+    node = node_pred(word, random_range(0, node_pred_count(word) - 1));
+    first = node;
+    while (bases.size() < row + 1) begin
+      logic [63:0] back;
+      int choices [$];
+      back = image.table_word[node];
+      first = node;
+      for (int i = node_length(back) - 1; i >= 0 && bases.size() < row + 1; i--)
+        bases.push_front(image_base(node_address(back) + i));
+      for (int i = 0; i < node_pred_count(back) && i < 4; i++)
+        if (node_pred(back, i) >= bound)
+          choices.push_back(node_pred(back, i));
+      if (choices.size() == 0)
+        break;
+      node = choices[random_range(0, choices.size() - 1)];
+    end
+    while (bases.size() < row + 1)
+      bases.push_front(random_base());
+    first -= random_range(0, 2);
+    if (first < bound)
+      first = bound;
+    skip = (random_range(0, 1) == 0) ? 0 : random_range(1, 2);
+    node = join_node;
+    last = join_node;
+    while (bases.size() < length && node >= 0) begin
+      logic [63:0] ahead_word;
+      ahead_word = image.table_word[node];
+      for (int i = skip; i < node_length(ahead_word) && bases.size() < length; i++)
+        bases.push_back(image_base(node_address(ahead_word) + i));
+      last = node;
+      skip = 0;
+      node = random_successor(node);
+    end
+    while (bases.size() < 32)
+      bases.push_back(random_base());
+    query = '0;
+    for (int i = 0; i < 32; i++)
+      query[2 * i +: 2] = bases[i];
+    return job_word(query, length, first, last, 16'(random_word()));
+  endfunction
+
   // Query along a random path that ends at the last node, walking predecessors inside
   // the range, with a few substitutions, one short insertion and one short deletion.
   function automatic logic [63:0] path_query(int first, int last, int edits);

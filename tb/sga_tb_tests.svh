@@ -180,6 +180,37 @@
     $display("FIGURE predecessor_bases_per_cycle %0.4f", rate);
     if (rate < 0.99)
       fail($sformatf("predecessor streams ran at %f bases per cycle, below 0.99", rate));
+    test_boundaries();
+  endtask
+
+  // Joins crossed at every row from every predecessor source, with tied and nearly tied
+  // alleles and graph gaps that open at the boundary. Small match and mismatch scores
+  // make the near ties differ by one or two.
+  task automatic build_boundary_image(output int joins [$]);
+    clear_image();
+    void'(add_node(6, 0));
+    joins.delete();
+    while (image_nodes < 235 && image_bases < 1800)
+      joins.push_back(add_tie_join(random_range(0, 1) == 0));
+    add_chain(4, 4, 10);
+  endtask
+
+  task automatic test_boundaries();
+    int joins [$];
+    score_config_t sets [4];
+    build_boundary_image(joins);
+    load_image_and_wait();
+    sets[0] = make_config(1, 1, 2, 1);
+    sets[1] = make_config(1, 0, 1, 1);
+    sets[2] = make_config(2, 0, 2, 1);
+    sets[3] = random_config();
+    foreach (sets[s]) begin
+      apply_config(sets[s]);
+      for (int i = 0; i < 300; i++)
+        send_job(boundary_job(joins[random_range(1, joins.size() - 1)], ROWS));
+      wait_jobs_done();
+    end
+    $display("boundaries: %0d joins, %0d nodes, %0d bases", joins.size(), image_nodes, image_bases);
   endtask
 
   function automatic int range_bases_total(logic [127:0] jobs [$]);

@@ -789,3 +789,24 @@ chosen by ``+test=``:
 The workload's rate is measured at the ports. A copy of its first job runs
 alone to give the fixed latency F, and the rate is the total bases over the
 cycles from the first transfer to the last result, less F.
+
+Sign-off draws mutants from the RTL and runs every test on each. In the run
+on commit d75aa1f, 26 of 30 general and 18 of 20 control mutants were caught
+(the bars are 26 and 14). Of the survivors, two are weaknesses of the bench
+that stay listed: an end-register compare in the H side of one row's partial
+merge, and the column-store cost pick for a gap state above ``open`` in one
+merge lane. The bench reaches both conditions, but not on the path that sets
+a result. Three others change nothing at the ports, which we argue from the
+cycle timing:
+
+* A row's scoring copy that loads only while a job is in the array still
+  loads the set in force one cycle after the job is taken, because the
+  working set changes only while no job can start, and the row first reads
+  its copy about 26 cycles later.
+* The same copy's gate ignoring reset makes no difference, since the copy
+  reloads on every idle cycle and no job starts before the reload handshake
+  has finished.
+* A read-queue entry written on a wrong push is always rewritten by its real
+  push before it is read, unless 16 reads are queued at once, and the read
+  schedule keeps the queue below eight (at most three entries were measured
+  in every run).

@@ -51,6 +51,26 @@ Ideal clocks, scan flops, clock gates, 5% derate and 35 ps uncertainty::
 
 Setup is met at placement, inside the -59 ps allowed.
 
+The paths that the plan budgets, from ``3_place.odb`` with placement
+parasitics (worst of each group)::
+
+   PE loop (H, E to H, E)           slack 269.2 ps  g_group[0].g_row[1] u_pe.h[5] -> u_pe.h[6]
+   row r-1 H to row r copies        slack 262.9 ps  g_group[0].g_row[1] u_pe.h[5] -> g_row[2] copy_h[6]
+   row to row (copies to H)         slack 265.2 ps  g_group[0].g_row[1] copy_h[2] -> u_pe.h[10]
+   input stage to PE                slack 271.7 ps  g_group[5].g_row[3] merge_x[11] -> u_pe.h[8]
+   merge slice                      slack 226.2 ps  g_group[1] read_q[11] -> g_lane[0] x_q[7]
+   sequencer                        slack 331.3 ps  u_seq.age[2][2] -> g_pending[1].entry[6]
+
+The worst path of the block runs from the compute side's working set to a
+row's virtual left column (``boundary_x``), across the array. Both ends hold
+still while a job is in the array, but the path is timed as a plain
+one-cycle path, without an exception.
+
+The floorplan check passed on ``3_3_detail_place.odb``: channels of 50.18 um
+between column macros, 34.76 um from the table macros and 16.05 um to the
+east edge, no cell inside a keep-out, 384 signal pins on their edges, and
+63 M7 bus stripes holding 1,260 of 3,765 tracks.
+
 What stays open
 ---------------
 

@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had
-no part in it and worked concrete cases through it. Each row gives the
-failing case, its severity, the fix now in the specification (or the reason
-for none) and the bench run or flow run that covers it. Bench runs are named
+The plan was reviewed before design work by readers who had no part in it,
+and a second review of the plan followed while the RTL was written. Both
+worked concrete cases through the plan. Each row gives the failing case, its
+severity, the fix now in the specification (or the reason for none) and the
+bench run or flow run that covers it. Bench runs are named
 by their ``+test=`` argument, flow runs by their record in ``runs/``.
 
 First review
@@ -36,7 +37,7 @@ First review
      - Older predecessors are merged a cycle early into X. E becomes a
        three-way maximum with masked own terms, and idle rows are held by
        their clock gate.
-     - placed timing (``runs/``), ``predecessors``
+     - placed timing, run r05 (loop +269 ps), ``predecessors``
    * - R3
      - A compute reset between two staged writes reloads a set that was never
        committed.
@@ -72,15 +73,15 @@ First review
        during reset.
      - serious
      - Every clock gate opens while its domain's reset is asserted.
-     - four-state Icarus run after reset, gate-level bench from random
-       starts
+     - ``make xcheck`` (four-state Icarus run after reset); sign-off
+       ``gatesim`` from random starts, first full sign-off run
    * - R8
      - The first floorplan left too little area per cell and channels under
        14 um beside the macros.
      - serious
      - Outline from the first synthesis at 52% utilization, channels over
        14 um.
-     - placement run record and the floorplan check
+     - run r05 and the floorplan check (channels of 34.8 um and more)
    * - R9
      - Drop at the planned bump landings exceeded 2%.
      - serious
@@ -98,7 +99,7 @@ First review
      - minor
      - Budgeted with the loop. Row r reads copies of row r-1's H and F that
        its own gate clocks.
-     - placed timing (``runs/``)
+     - placed timing, run r05 (row to row +263 ps)
    * - R12
      - Four result entries limit short job streams, and reordering made
        mixed lengths worse.
@@ -116,7 +117,7 @@ First review
      - minor
      - None. The limit is the specification's, and the size is set by
        ``ROWS`` from the first synthesis.
-     - placed cell count (``runs/``)
+     - placed cell count, run r05 and ``make metrics``
 
 Second review
 -------------
@@ -161,4 +162,4 @@ Second review
      - serious
      - The result buffer and its credits are sized for one-base jobs started
        every cycle.
-     - ``mixed``
+     - ``mixed`` (sustained phase over windows of one to seven bases)

@@ -777,7 +777,8 @@ chosen by ``+test=``:
      - every bad input between good jobs
    * - ``mixed``
      - mixed query lengths over windows of one to seven bases with result
-       backpressure
+       backpressure, then a sustained phase over such windows that prints
+       ``FIGURE short_bases_per_cycle`` and fails below 0.99
    * - ``first_access``
      - ring flits at each edge after a ring reset, port access in the first
        cycle after a compute reset

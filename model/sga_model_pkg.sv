@@ -96,8 +96,8 @@ package sga_model_pkg;
     return word;
   endfunction
 
-  // Where a job has several faults the first in code order is reported, and codes 3 to 5
-  // come from the first bad node in index order.
+  // Codes 1, 2 and 6 are checked before any node is read, in that order. Codes 3 to 5
+  // then come from the first bad node in index order.
   function automatic logic [2:0] job_error(input window_t win, input logic [127:0] job, input int rows);
     int length;
     int first;
@@ -109,6 +109,10 @@ package sga_model_pkg;
       return ERROR_LENGTH;
     if (last < first)
       return ERROR_RANGE;
+    if (!win.valid)
+      return ERROR_WINDOW;
+
+    // node checks, first bad node decides
     for (int node = first; node <= last; node++) begin
       logic [63:0] word;
       int count;
@@ -125,8 +129,6 @@ package sga_model_pkg;
           return ERROR_PRED_DISTANCE;
       end
     end
-    if (!win.valid)
-      return ERROR_WINDOW;
     return ERROR_NONE;
   endfunction
 

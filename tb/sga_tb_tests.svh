@@ -431,6 +431,9 @@
     int ahead_node;
     int far_node;
     int edge_node;
+    int zero_count_node;
+    int count_ahead_node;
+    int counted [8];
     logic [127:0] good [$];
 
     clear_image();
@@ -452,6 +455,10 @@
     ahead_node = add_node(3, 2, image_nodes - 1, image_nodes + 1);
     void'(add_successor(3));
     add_chain(6, 2, 5);
+    zero_count_node = add_node(0, 6, image_nodes - 1, image_nodes);
+    void'(add_node(3, 1, zero_count_node - 1));
+    count_ahead_node = add_node(3, 5, image_nodes - 1, image_nodes + 1);
+    void'(add_successor(3));
 
     apply_config(make_config(2, 4, 4, 2));
     load_image_and_wait();
@@ -503,21 +510,51 @@
         error_results[5] != 4)
       fail("the error codes seen differ from the bad jobs sent");
 
-    // no valid window
+    // two faults in one job
+    counted = error_results;
+    send_job(job_word(random_query(), 0, 50, 49, 16'h0600));
+    send_job(good[2]);
+    send_job(job_word(random_query(), ROWS + 1, zero_node, zero_node + 1, 16'h0601));
+    send_job(job_word(random_query(), ROWS, zero_node, zero_node - 1, 16'h0602));
+    send_job(job_word(random_query(), ROWS, zero_count_node, zero_count_node + 1, 16'h0603));
+    send_job(good[3]);
+    send_job(job_word(random_query(), ROWS, count_ahead_node - 1, count_ahead_node + 1, 16'h0604));
+    send_job(job_word(random_query(), ROWS, ahead_node, zero_count_node, 16'h0605));
+    send_job(job_word(random_query(), ROWS, zero_node, self_node + 1, 16'h0606));
+    send_job(job_word(random_query(), ROWS, count_node[0], ahead_node, 16'h0607));
+    send_job(good[4]);
+    wait_jobs_done();
+    if (error_results[1] - counted[1] != 2 || error_results[2] - counted[2] != 1 ||
+        error_results[3] - counted[3] != 2 || error_results[4] - counted[4] != 2 ||
+        error_results[5] - counted[5] != 1)
+      fail("jobs with two faults did not return the code of the earlier check");
+
+    // no valid window, alone and with a second fault
     compute_reset(8);
+    counted = error_results;
     send_job(good[2]);
     send_job(good[3]);
+    send_job(job_word(random_query(), 0, 10, 20, 16'h0610));
+    send_job(job_word(random_query(), ROWS, 50, 49, 16'h0611));
+    send_job(job_word(random_query(), ROWS, zero_node, zero_node + 1, 16'h0612));
+    send_job(job_word(random_query(), ROWS, count_ahead_node, count_ahead_node, 16'h0613));
+    send_job(job_word(random_query(), ROWS, self_node, self_node, 16'h0614));
     wait_jobs_done();
+    if (error_results[1] - counted[1] != 1 || error_results[2] - counted[2] != 1 ||
+        error_results[ERROR_WINDOW] - counted[ERROR_WINDOW] != 5)
+      fail("jobs without a valid window did not return error 6, or 1 and 2 ahead of it");
     reload_one_beat(0);
     send_job(good[2]);
     send_job(good[3]);
     wait_jobs_done();
-    if (error_results[ERROR_WINDOW] != 2)
-      fail("jobs without a valid window did not return error 6");
+    if (error_results[ERROR_WINDOW] - counted[ERROR_WINDOW] != 5)
+      fail("jobs after the window reload returned error 6");
   endtask
 
   // R12: mixed query lengths over windows of one to seven bases, with backpressure
   task automatic test_mixed();
+    logic [127:0] short_jobs [$];
+    real rate;
     build_short_image();
     apply_config(make_config(3, 2, 3, 1));
     load_image_and_wait();
@@ -543,6 +580,40 @@
     end
     result_stall_percent = 70;
     wait_jobs_done();
+
+    // sustained short windows, result_ready held high
+    result_stall_percent = 0;
+    result_stall_burst = 0;
+    build_short_stream(short_jobs);
+    measure_stream(short_jobs, "short windows", 0, rate);
+    $display("FIGURE short_bases_per_cycle %0.4f", rate);
+    if (rate < 0.99)
+      fail($sformatf("short windows ran at %0.4f bases per cycle, below 0.99", rate));
+  endtask
+
+  // Jobs over one to seven bases each. Every node of the short image has no more
+  // predecessors than bases, so each job should cost exactly its bases.
+  task automatic build_short_stream(output logic [127:0] jobs [$]);
+    jobs.delete();
+    while (jobs.size() < 160) begin
+      int first;
+      int last;
+      int bases;
+      int limit;
+      int length;
+      first = random_range(0, image_nodes - 1);
+      limit = random_range(1, 7);
+      bases = node_length(image.table_word[first]);
+      if (bases > limit)
+        continue;
+      last = first;
+      while (last + 1 < image_nodes && bases + node_length(image.table_word[last + 1]) <= limit) begin
+        last++;
+        bases += node_length(image.table_word[last]);
+      end
+      length = (random_range(0, 1) == 0) ? ROWS : random_range(1, ROWS);
+      jobs.push_back(image_job(first, last, length, random_range(0, 2)));
+    end
   endtask
 
   // R13: the first accesses after each reset

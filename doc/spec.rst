@@ -791,9 +791,9 @@ The workload's rate is measured at the ports. A copy of its first job runs
 alone to give the fixed latency F, and the rate is the total bases over the
 cycles from the first transfer to the last result, less F.
 
-Sign-off draws mutants from the RTL and runs every test on each. In the run
-on commit d75aa1f, 26 of 30 general and 18 of 20 control mutants were caught
-(the bars are 26 and 14). Of the survivors, two are weaknesses of the bench
+Sign-off draws mutants from the RTL and runs every test on each. In the CI
+run on commit 270e654, 27 of 30 general and 18 of 20 control mutants were
+caught (the bars are 26 and 14). Of the survivors, two are weaknesses of the bench
 that stay listed: an end-register compare in the H side of one row's partial
 merge, and the column-store cost pick for a gap state above ``open`` in one
 merge lane. The bench reaches both conditions, but not on the path that sets

@@ -13,17 +13,20 @@ the block is a flat hard macro, `sga`, on ASAP7 at 850 MHz (SS, 0.63 V,
 ![Placed layout, run r05](runs/sga_placed.jpg)
 
 The block is **not signed off**. The RTL, bench and placed layout below are
-complete at full size. The clock tree, routing, GDS and the full sign-off run
-are still to come. Figures come from commit c5250d6 (placement, run r05) and
-commit 18ba5d3 (bench and early sign-off) unless a row says otherwise.
+complete at full size, and the clock tree is built (run r06). Routing, the
+GDS and the full sign-off run are still to come. Figures come from commit
+c5250d6 (placement, run r05), commit 270e654 (bench, mutants, coverage and
+the early sign-off run, from a clean CI run) and the clock-tree run r06,
+unless a row says otherwise. Timing after the tree is the flow's own report
+with estimated parasitics, not sign-off's.
 
 ## Targets
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput, back-to-back jobs | at least 0.99 bases per cycle | 1.000 | bench `test=workload`, RTL | met on RTL |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | slack at least 0 | +3.5 ps placed, ideal clocks | r05 | placement only |
-| Hold at FF, 8 ps uncertainty (300 ps on `ring_clk`) | slack at least 0 | -294 ps on `ring_clk`, ideal clocks | r03 (32 rows) | open, no hold repair yet |
+| Throughput, back-to-back jobs | at least 0.99 bases per cycle | 1.000, and 1.000 over one- to seven-base windows | bench `test=workload`, `test=mixed`, RTL | met on RTL |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | slack at least 0 | +3.5 ps placed with ideal clocks; +2.2 ps after the tree | r05, r06 | before routing |
+| Hold at FF, 8 ps uncertainty (300 ps on `ring_clk`) | slack at least 0 | +5.7 ps after the tree, with 866 delay cells in the ring domain and 16,048 hold buffers | r06 | before routing |
 | SLVT share | at most 32% of cells | 20.9% | r05, `make metrics` | met at placement |
 | Flops behind clock gates | at least 90% | 97.9% | r05, `make metrics` | met at placement |
 | Idle standard-cell power | at most 15% of full load | not measured | | open |
@@ -32,6 +35,8 @@ commit 18ba5d3 (bench and early sign-off) unless a row says otherwise.
 | Cells as placed | about 53,000 | 132,397 (2.5 times) | r05 | missed, see runs/r05 |
 | Starting utilization, outline | 52%, near 1.4:1 | 52.9%, 236.6 x 169.0 um core | r05 | met |
 | Port budgets, derates, exceptions | sign-off `sdc`, `constrained`, `exceptions` | pass | early run on r05 | met before routing |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | CI, commit 270e654 | met, two weak spots listed in the specification |
+| Coverage | 90% of lines and branches | 100% and 100% | CI, commit 270e654 | met |
 | Sign-off | SIGNOFF PASS | not run on a layout | | open |
 
 The RTL keeps each part of the plan: a two-entry job queue, a graph loader
@@ -64,7 +69,7 @@ synthesis and the flow to the legalized placement with its checks
 connections, the floorplan and scan check, which is also shown rejecting a
 crowded channel), `signoff run --early` on that placement, the four-state
 Icarus run (`make xcheck`) and the placed metrics (`make metrics`), each with
-its bad-input demonstration. It takes about 30 minutes.
+its bad-input demonstration. It took 25 minutes on a clean checkout.
 
 Other targets: `make place` (setup repair after placement), `make congestion`
 (global route), `make scan-sim` (shift through all nine chains on the
@@ -78,8 +83,9 @@ is copied into the repository.
 
 ## Open items
 
-- Clock tree, hold repair (the ring domain needs about 270 ps of delay at
-  each endpoint at FF), routing, GDS, hand-off views and the full sign-off run.
+- Routing, GDS, hand-off views and the full sign-off run. The flow's scripts
+  for them are written (`make route`, `make final`, `make views`,
+  `make signoff`) but have not completed a run.
 - Power at idle, quarter and full load, and static IR drop.
 - The placed cell count is 2.5 times the planned 53,000 (run r05 gives the
   cause).

@@ -4,13 +4,28 @@ SHELL := /bin/bash
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place ci-flow check-shift check-floorplan check-floorplan-bad congestion layout-image clean
+.PHONY: synth floorplan place cts route final views signoff ci-flow check-shift check-floorplan check-floorplan-bad congestion layout-image clean
 
 synth: $(BUILD)/1_synth.v
 
 floorplan: $(BUILD)/2_floorplan.odb
 
 place: $(BUILD)/3_place.odb
+
+cts: $(BUILD)/4_cts.odb
+
+route: $(BUILD)/5_route.odb
+
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds
+
+views: $(BUILD)/sga_SS.lib $(BUILD)/sga_FF.lib $(BUILD)/sga.lef $(BUILD)/6_final.spef
+
+# Sign-off runs every check even when the first fails, and fails after them.
+signoff: final views
+	status=0; \
+	signoff run signoff/sga.toml || status=1; \
+	$(MAKE) DB=$(BUILD)/6_final.odb checks || status=1; \
+	exit $$status
 
 check-floorplan: $(BUILD)/reports/check_floorplan.txt
 

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-supply_connected
+supply_connected 0
 
 # Final database, DEF for the stream, and the netlist
 # The database and DEF are written before extraction, which drops the

@@ -193,10 +193,10 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/6_stream.gds -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_stream.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/6_stream.log; rm -f $@.tmp; exit 1; }
-	@mv -f $@.tmp $@
+	  || { tail -20 $(BUILD)/logs/6_stream.log; rm -f $(BUILD)/6_stream.gds; exit 1; }
+	@mv -f $(BUILD)/6_stream.gds $@
 	@grep -h "ERROR\|WARNING" $(BUILD)/logs/6_stream.log || true
 
 # Timing views, one corner a session, with the LEF abstract

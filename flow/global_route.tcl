@@ -1,6 +1,17 @@
 # Global routing of sga on M2 to M7, with repair on its parasitics
 source flow/corners.tcl
 load_corners 4_cts.odb
+
+# Tie cells
+# Synthesis leaves one TIEHI and one TIELO for the whole block, and the TIEHI
+# net reaches every SRAM's write mask and both reset synchronisers with 2 pF
+# and a slew of 4.6 ns. Each load gets a tie cell of its own beside it.
+foreach {cell port} $::env(TIE_CELLS) {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port -separation 1
+}
+detailed_placement
+check_placement -verbose
 read_sdc_after_tree placement
 
 # The M7 bus stripes stay as obstructions from the floorplan. Routing fails
@@ -16,7 +27,8 @@ report_corners 5_1_global_route_before
 repair_design
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_passes 1000000
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt

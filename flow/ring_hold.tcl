@@ -18,7 +18,8 @@ report_to 4_2_ring_hold_before.txt {
 result "ring hold before repair: [format %.1f [sta::worst_slack -min -corner fast]] ps at FF, [format %.1f [sta::worst_slack -min -corner slow]] ps at SS"
 
 set buffers_before [count_masters BUF*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_passes 1000000
 set delay_cells [expr {[count_masters HB*] - $delay_cells_before}]
 result "ring hold after repair: [format %.1f [sta::worst_slack -min -corner fast]] ps at FF, [format %.1f [sta::worst_slack -min -corner slow]] ps at SS"
 result "delay cells added $delay_cells, budget $::env(RING_DELAY_BUDGET), plain buffers added [expr {[count_masters BUF*] - $buffers_before}]"

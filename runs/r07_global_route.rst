@@ -56,10 +56,24 @@ setup, and 293 hold buffers. The stage took 25 minutes, of which 15 went to
 ``pin_access`` before global routing. Detailed routing computed the pin access
 again in its own session, so that step buys only better global-route guides.
 
+Detailed routing
+----------------
+
+Detailed routing started at once on the repaired guides. Pin access took
+about 14 minutes and the first iteration 26 minutes on 8 threads, with
+19.8 GB at its peak. Like most first passes it left many markers,
+almost all on M2 and M3::
+
+   [INFO DRT-0199]   Number of violations = 30866.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   EOL                  0      0   1759      0    317      0    110
+   Metal Spacing      292      0    853      0   1818      0     71
+   Short                0      2   3296     82    718     32    156
+   eolKeepOut           0      0  10071      0   1190      0    556
+
 Not finished
 ------------
 
-Detailed routing was still in its first iteration when this record was
-written, with no violation reported at 10%. Its marker count, the final
-database, the GDS, the timing views and sign-off on this layout are not
-recorded here.
+Detailed routing was in its second iteration when this record was written.
+Whether it converges, its final marker count, the final database, the GDS,
+the timing views and sign-off on this layout are not recorded here.

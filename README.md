@@ -8,7 +8,8 @@ affine-gap scoring on a linear systolic array of `ROWS` processing elements
 one per cycle, and the block returns the best score in the query's last row
 with the node and offset where it occurs. The chip carries sixteen copies, so
 the block is a flat hard macro, `sga`, on ASAP7 at 850 MHz (SS, 0.63 V,
-100 C), with ten SRAM macros.
+100 C), with eight SRAM macros at 24 rows (six column stores, the node table
+and the base memory).
 
 ![Placed layout, run r05](runs/sga_placed.jpg)
 

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place cts route final views signoff ci-flow check-shift check-floorplan check-floorplan-bad congestion layout-image clean
+.PHONY: synth floorplan place cts route final views signoff ci-flow check-shift check-floorplan check-floorplan-bad congestion budget-paths layout-image clean
 
 synth: $(BUILD)/1_synth.v
 
@@ -52,11 +52,23 @@ congestion: $(BUILD)/3_place.odb
 	$(RUN_OPENROAD) flow/congestion.tcl > $(BUILD)/logs/congestion.log 2>&1 || { tail -20 $(BUILD)/logs/congestion.log; exit 1; }
 	@grep -h "^RESULT\|Total\|overflow" $(BUILD)/logs/congestion.log | tail -20
 
-layout-image: runs/sga_placed.jpg
+# Budgeted path groups, on the final database and its SPEF
+BUDGET_DB ?= 6_final.odb
+budget-paths: $(BUILD)/$(BUDGET_DB)
+	BUDGET_DB=$(BUDGET_DB) BUDGET_SPEF=$(if $(filter 6_final.odb,$(BUDGET_DB)),$(BUILD)/6_final.spef) \
+	  $(RUN_OPENROAD) flow/budget_paths.tcl > $(BUILD)/logs/budget_paths.log 2>&1 || { tail -20 $(BUILD)/logs/budget_paths.log; exit 1; }
+	@grep -h "^RESULT" $(BUILD)/logs/budget_paths.log
 
-# The image is drawn headless, through Qt's offscreen platform.
+layout-image: runs/sga_placed.jpg runs/sga_routed.jpg
+
+# The images are drawn headless, through Qt's offscreen platform.
 runs/sga_placed.jpg: $(BUILD)/3_place.odb scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) scripts/layout_image.tcl > $(BUILD)/logs/layout_image.log 2>&1
+	IMAGE_DB=$< IMAGE_ROUTED=0 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(RUN_OPENROAD) scripts/layout_image.tcl > $(BUILD)/logs/layout_image_placed.log 2>&1
+
+runs/sga_routed.jpg: $(BUILD)/6_final.odb scripts/layout_image.tcl
+	IMAGE_DB=$< IMAGE_ROUTED=1 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(RUN_OPENROAD) scripts/layout_image.tcl > $(BUILD)/logs/layout_image_routed.log 2>&1
 
 clean:
 	rm -rf $(BUILD) $(KIT)

@@ -8,4 +8,5 @@ r04c,24,1_synth (no dch),151588,18533,not run,not run,not run,not run,not run,no
 r05,24,3_place,131247,16239,236.628 x 169.020,52.9,3.5,0.0,not run,not run,not run,20.9,r05_rows24_placed.rst
 r06a,24,4_cts (hold repair stopped after one round),131247,n/a,236.628 x 169.020,57,2.1,0.0,-63.7,not run,not run,not measured,r06_clock_tree.rst
 r06b,24,4_cts,131247,n/a,236.628 x 169.020,59,2.2,0.0,5.7,not run,not run,not measured,r06_clock_tree.rst
-r07,24,5_1_global_route (5_route running),131247,n/a,236.628 x 169.020,n/a,0.1,0.0,10.0,0,30866 after the first pass,not measured,r07_global_route.rst
+r07,24,5_1_global_route,131247,n/a,236.628 x 169.020,n/a,0.1,0.0,10.0,0,30866 after the first pass,not measured,r07_global_route.rst
+r08,24,6_final (flow timing; extracted SPEF),131247,20462,236.628 x 169.020,59.3,36.1,0.0,-3.1,0,0 (router),18.0,r08_detailed_route.rst

@@ -14,7 +14,7 @@ place: $(BUILD)/3_place.odb
 
 cts: $(BUILD)/4_cts.odb
 
-route: $(BUILD)/5_route.odb
+route: $(BUILD)/5_eco.odb
 
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds
 

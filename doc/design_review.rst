@@ -37,7 +37,8 @@ First review
      - Older predecessors are merged a cycle early into X. E becomes a
        three-way maximum with masked own terms, and idle rows are held by
        their clock gate.
-     - placed timing, run r05 (loop +269 ps), ``predecessors``
+     - ``predecessors``; ``make budget-paths`` on the routed database, run
+       r08 (loop +174.1 ps at SS on extracted parasitics)
    * - R3
      - A compute reset between two staged writes reloads a set that was never
        committed.
@@ -45,7 +46,7 @@ First review
      - Staged and committed sets in the ring domain. After a compute reset
        the compute domain asks for the committed set by the normal
        handshake.
-     - ``resets``, ``config``, sign-off crossings
+     - ``resets``, ``config``, sign-off ``crossings`` (run r09)
    * - R4
      - A staged write or a ring reset during a long drain changes the set
        between request and acknowledge.
@@ -74,7 +75,7 @@ First review
      - serious
      - Every clock gate opens while its domain's reset is asserted.
      - ``make xcheck`` (four-state Icarus run after reset); sign-off
-       ``gatesim`` from random starts, first full sign-off run
+       ``gatesim`` from random starts on both netlists (run r09)
    * - R8
      - The first floorplan left too little area per cell and channels under
        14 um beside the macros.
@@ -87,19 +88,23 @@ First review
      - serious
      - The block is fed at its M9 pins like any hard macro, with M5 straps
        over every macro. The chip's drop to those pins comes on top.
-     - sign-off ``ir`` at the sustained workload (first full sign-off run)
+     - sign-off ``ir`` at the sustained workload, run r09 (VDD 1.27%,
+       VSS 1.81%, each SRAM at 4 mW)
    * - R10
      - Ring-domain hold at 300 ps uncertainty needs about 270 ps at each
        endpoint at FF.
      - serious
      - A small ring domain and hold repair with the kit's delay cells.
-     - sign-off hold at FF in both modes (first full sign-off run)
+     - sign-off hold at FF in both modes, run r09: the ring domain meets
+       hold with 866 HB delay cells, and one ``clk`` path missed by 3.1 ps
+       until the routed ECO of run r10
    * - R11
      - The row-to-row path through F sets the clock.
      - minor
      - Budgeted with the loop. Row r reads copies of row r-1's H and F that
        its own gate clocks.
-     - placed timing, run r05 (row to row +263 ps)
+     - ``make budget-paths``, run r08 (row r-1 H to the copies +175.0 ps,
+       copies to H +216.9 ps at SS)
    * - R12
      - Four result entries limit short job streams, and reordering made
        mixed lengths worse.

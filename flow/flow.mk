@@ -179,7 +179,14 @@ $(eval $(call late_stage,4_2_ring_hold,$(BUILD)/4_1_clock_tree.odb flow/ring_hol
 $(eval $(call late_stage,4_cts,$(BUILD)/4_2_ring_hold.odb flow/cts_repair.tcl,flow/cts_repair.tcl))
 $(eval $(call late_stage,5_1_global_route,$(BUILD)/4_cts.odb flow/global_route.tcl,flow/global_route.tcl))
 $(eval $(call late_stage,5_route,$(BUILD)/5_1_global_route.odb flow/detail_route.tcl,flow/detail_route.tcl))
-$(eval $(call late_stage,6_final,$(BUILD)/5_route.odb flow/finish.tcl,flow/finish.tcl))
+
+# Parasitics of the routed database, then timing repair on them
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb flow/extract.tcl
+	EXTRACT_STAGE=5_route $(RUN_OPENROAD) flow/extract.tcl > $(BUILD)/logs/5_route_extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/5_route_extract.log; rm -f $@; exit 1; }
+
+$(eval $(call late_stage,5_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/route_eco.tcl,flow/route_eco.tcl))
+$(eval $(call late_stage,6_final,$(BUILD)/5_eco.odb flow/finish.tcl,flow/finish.tcl))
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 	@test -f $@

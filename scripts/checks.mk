@@ -6,11 +6,11 @@ CHAINS ?= $(BUILD)/scan_chains.txt
 CHECKS := build/checks
 CHECK_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: xcheck xcheck-bad metrics metrics-bad scan-sim scan-sim-bad checks checks-bad
+.PHONY: xcheck xcheck-bad metrics metrics-bad scan-sim scan-sim-bad checks checks-bad power power-activity power-bad
 
-checks: xcheck metrics scan-sim
+checks: xcheck metrics scan-sim power
 
-checks-bad: xcheck-bad metrics-bad scan-sim-bad
+checks-bad: xcheck-bad metrics-bad scan-sim-bad power-bad
 
 # Four-state run
 xcheck:
@@ -58,3 +58,41 @@ scan-sim-bad: $(DB)
 	    && grep "^FAIL scan-sim" $(CHECKS)/scan_bad/check.log; then \
 	  echo "scan-sim rejected the broken chain, as it must"; \
 	else cat $(CHECKS)/scan_bad/check.log; echo "scan-sim failed for another reason"; exit 1; fi
+
+# Standard-cell power at full, quarter and idle load, from the bench's runs on
+# the netlist. The routed database is the default, whatever DB the other checks
+# take. It is no prerequisite, so that the check never starts the flow.
+POWER_DB = $(if $(filter file,$(origin DB)),$(BUILD)/6_final.odb,$(DB))
+POWER := build/power
+
+power-activity:
+	@test -f $(POWER_DB) || { echo "FAIL power: no database $(POWER_DB)"; exit 1; }
+	@mkdir -p $(POWER)
+	POWER_DB=$(POWER_DB) POWER_NETLIST=$(POWER)/sga.v $(CHECK_OPENROAD) scripts/power_netlist.tcl > $(POWER)/netlist.log 2>&1 \
+	  || { tail -20 $(POWER)/netlist.log; echo "FAIL power: no netlist from $(POWER_DB)"; exit 1; }
+	@echo $(POWER_DB) > $(POWER)/database.txt
+	python3 scripts/power_sim.py $(POWER)/sga.v $(POWER)
+
+power: power-activity
+	POWER_DB=$(POWER_DB) POWER_ACTIVITY=$(POWER)/activity.txt POWER_REPORTS=$(POWER)/reports \
+	  $(CHECK_OPENROAD) scripts/power.tcl > $(POWER)/power.log 2>&1 \
+	  || { tail -20 $(POWER)/power.log; echo "FAIL power: OpenROAD stopped ($(POWER)/power.log)"; exit 1; }
+	python3 scripts/power_report.py $(POWER)/activity.txt $(POWER)/reports $(POWER)/power.log
+
+# The idle activity is swapped for a dump of the block's ports alone, which
+# leaves almost every pin to OpenSTA's default activity. The other loads'
+# files come from the last power run, on the database that it used.
+power-bad: tests/cases/power_idle_ports_only.vcd
+	@test -f $(POWER)/activity.txt -a -f $(POWER)/database.txt || $(MAKE) power-activity
+	@rm -rf $(POWER)/bad
+	@mkdir -p $(POWER)/bad
+	@awk '$$1 == "idle" {$$2 = "0.000"; $$3 = "117.600"; $$4 = "tests/cases/power_idle_ports_only.vcd"} {print}' $(POWER)/activity.txt > $(POWER)/bad/activity.txt
+	@if POWER_DB=$$(cat $(POWER)/database.txt) POWER_ACTIVITY=$(POWER)/bad/activity.txt POWER_REPORTS=$(POWER)/bad/reports \
+	    $(CHECK_OPENROAD) scripts/power.tcl > $(POWER)/bad/power.log 2>&1 \
+	    && python3 scripts/power_report.py $(POWER)/bad/activity.txt $(POWER)/bad/reports $(POWER)/bad/power.log \
+	    > $(POWER)/bad/check.log 2>&1; then \
+	  cat $(POWER)/bad/check.log; echo "power passed an idle activity of the ports alone"; exit 1; \
+	elif grep "^FAIL annotation idle" $(POWER)/bad/check.log && grep -q "^PASS annotation workload" $(POWER)/bad/check.log \
+	    && grep -q "^PASS annotation quarter" $(POWER)/bad/check.log; then \
+	  echo "power rejected the idle activity of the ports alone, as it must"; \
+	else tail -20 $(POWER)/bad/power.log $(POWER)/bad/check.log; echo "power failed for another reason"; exit 1; fi

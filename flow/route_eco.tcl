@@ -84,11 +84,50 @@ global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 0 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_passes 1000000
+
+# Only new and resized cells are legalised, each with two sites of space on
+# either side. A register beside a new buffer lost every access point to its
+# SE pin (DRT-1231), so the cells that the repair left alone stay where they
+# are and no new cell abuts them.
+set locked {}
+set placed_anew {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend placed_anew [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $placed_anew] -left 2 -right 2
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of every new, moved or resized cell lose their wires and are routed again
+# The router computes pin access afresh for the cells beside a change, and an
+# old wire there can leave a pin with no access point (DRT-1231). The nets of
+# every cell within two microns on the same or a neighbouring row are routed
+# again as well.
+proc add_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set ::touched [$net getName] $net
+    }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {2 * $dbu}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set changed 0
+set boxes [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -96,10 +135,26 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  add_nets $inst
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  foreach neighbour_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    dict lappend boxes $neighbour_row [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  if {![dict exists $boxes $row] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach span [dict get $boxes $row] {
+    lassign $span low high
+    if {[$box xMax] >= $low && [$box xMin] <= $high} {
+      add_nets $inst
+      incr neighbours
+      break
     }
   }
 }
@@ -109,7 +164,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-result "repair changed $changed cells, and [dict size $touched] nets are routed again"
+result "repair changed $changed cells, with $neighbours cells beside them, and [dict size $touched] nets are routed again"
 global_route -end_incremental
 
 detailed_route -output_drc $build/reports/5_eco_drc.rpt \

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place cts route final views signoff ci-flow check-shift check-floorplan check-floorplan-bad congestion budget-paths layout-image clean
+.PHONY: synth floorplan place cts route eco final views signoff ci-flow check-shift check-floorplan check-floorplan-bad congestion budget-paths layout-image clean
 
 synth: $(BUILD)/1_synth.v
 
@@ -14,7 +14,9 @@ place: $(BUILD)/3_place.odb
 
 cts: $(BUILD)/4_cts.odb
 
-route: $(BUILD)/5_eco.odb
+route: $(BUILD)/5_route.odb
+
+eco: $(BUILD)/5_eco.odb
 
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds
 

@@ -186,7 +186,10 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb flow/extract.tcl
 	  || { tail -20 $(BUILD)/logs/5_route_extract.log; rm -f $@; exit 1; }
 
 $(eval $(call late_stage,5_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/route_eco.tcl,flow/route_eco.tcl))
-$(eval $(call late_stage,6_final,$(BUILD)/5_eco.odb flow/finish.tcl,flow/finish.tcl))
+
+# The ECO's detailed routing stops with DRT-1231 (run r10), so finishing
+# still starts from the routed database.
+$(eval $(call late_stage,6_final,$(BUILD)/5_route.odb flow/finish.tcl,flow/finish.tcl))
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 	@test -f $@

@@ -88,9 +88,10 @@ commit 708b90c.
 `make signoff` builds everything from a clean checkout to GDS and the
 hand-off views (`make route final views`), runs `signoff run
 signoff/sga.toml`, and then the project's own checks on the final database
-(`make checks`: `xcheck`, `metrics`, `scan-sim` and `power`). Routing took
-70 minutes and the whole flow about four hours on 8 threads; the sign-off
-run takes 75 minutes. The views are written one corner a session
+(`make checks`: `xcheck`, `metrics`, `scan-sim` and `power`). From
+synthesis to the GDS the flow took about three and a half hours on 8
+threads, 75 minutes of it in detailed routing, and the sign-off run took
+75 minutes. The views are written one corner a session
 (`sga_SS.lib`, `sga_FF.lib`, `sga.lef`, with `6_final.v`, `6_final.spef`,
 `6_final.gds` and the constraints in `constraints/`).
 

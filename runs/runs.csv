@@ -11,4 +11,5 @@ r06b,24,4_cts,131247,n/a,236.628 x 169.020,59,2.2,0.0,5.7,not run,not run,not me
 r07,24,5_1_global_route,131247,n/a,236.628 x 169.020,n/a,0.1,0.0,10.0,0,30866 after the first pass,not measured,r07_global_route.rst
 r08,24,6_final (flow timing; extracted SPEF),131247,20462,236.628 x 169.020,59.3,36.1,0.0,-3.1,0,0 (router),18.0,r08_detailed_route.rst
 r09,24,full sign-off of r08 (FAIL: slack hold FF -3.1 ps; clock slew; 3 data slews),131239,20462,236.628 x 169.020,59.3,36.7,0.0,-3.1,0,0,18.0,r09_first_signoff.rst
+r10,24,5_eco on the r08 database (stopped: DRT-1231 in four attempts),131239,n/a,236.628 x 169.020,n/a,25.1 (before repair),0.0,-3.1 (before repair),n/a,stopped,n/a,r10_routed_eco.rst
 r11,24,power check on the r08 database (idle 34.5%, quarter 55.4% of full),131239,20462,236.628 x 169.020,59.3,n/a,n/a,n/a,n/a,n/a,18.0,r11_power.rst

@@ -16,8 +16,8 @@ and the base memory).
 The block is **not signed off**. It is routed to GDS at full size (run r08),
 and the full sign-off run of both modes at SS, TT and FF is recorded (run
 r09). That run passed 25 checks and failed on one FF hold path of 3.1 ps,
-one clock pin's slew at TT and three data slews at SS. The ECO stage that
-repairs them stops in detailed routing (run r10). Both power ratios miss
+one clock pin's slew at TT, three data slews at SS and the missing record
+file. The ECO stage that repairs them stops in detailed routing (run r10). Both power ratios miss
 their targets by a wide margin, because the clock network that feeds the
 leaf clock gates runs at every load. RTL freeze is not declared, because
 that miss calls for an RTL change, a level of clock gating above the leaf
@@ -110,19 +110,24 @@ is copied into the repository.
 
 ## Open items
 
-- The ECO stage (`make route` ends with `5_eco`) stops in detailed routing
-  with DRT-1231 on one register's SE pin, so the hold, clock-slew and
-  data-slew misses of run r09 stay open, and `make final` stops there too.
-  The database of runs r08 and r09 is the one that finishing builds from
-  `5_route.odb` when the ECO is left out.
+- The ECO stage (`make eco`) stops in detailed routing with DRT-1231 on
+  one register's SE pin in each of four attempts (run r10), so the hold,
+  clock-slew and data-slew misses of run r09 stay open. `make final` builds
+  the database of runs r08 and r09 from `5_route.odb`, without the ECO.
 - Idle and quarter-load power miss their ratios. The clock network between
   the root and the 566 leaf clock gates and 406 free flops (4.3 mW), and
-  those cells' clock pins (1.9 mW), make up 94% of the 6.65 mW at idle. A gate per row group and per result
-  buffer above the leaf gates is the RTL change that the runs call for, and
-  RTL freeze waits for it.
+  those cells' clock pins (1.9 mW), make up 94% of the 6.65 mW at idle
+  (run r11). A gate per row group and per result buffer above the leaf
+  gates is the RTL change that the runs call for, and RTL freeze waits for
+  it.
 - The placed cell count is 2.9 times the planned 53,000 (run r05 gives the
   cause).
 - A window that joins two nodes more than 127 nodes apart returns error 5,
   because the column slot is the node index modulo 128.
-- `runs/signoff.csv` does not exist yet, so sign-off's `record` check fails;
-  it is written by the next full run with `--record`.
+- `runs/signoff.csv` does not exist yet, so sign-off's `record` check fails.
+  It is written by the next full run with `--record`, on the database after
+  the ECO.
+- The own checks' runs on the final database: `xcheck` and `metrics` pass,
+  `scan-sim` passed on the r08 netlist (9 chains, 0 mismatches), and `power`
+  fails on both ratios. `make checks-bad` was run for each check when it was
+  written, not again on the final database.

@@ -38,7 +38,7 @@ commit 270e654) and its sign-off run r09, unless a row says otherwise.
 | Port skew at port registers | within 58.8 ps of the mean | 21.3 ps | sign-off `clocks`, r09 | met |
 | Static IR drop per rail, SRAMs at 4 mW | at most 2% | VDD 1.27%, VSS 1.81% (estimate: typical-only SRAM views) | sign-off `ir`, r09 | met |
 | Signal on M1 to M7, a third of M7 kept | no signal above M7 | 376 um of signal on M7, 1,260 of 3,765 M7 tracks kept | sign-off `routing`, r09; floorplan check | met |
-| DRC, LVS, routing | clean | 0 judged DRC markers, LVS clean, 0 router markers | sign-off `drc`, `lvs`, `routing`, r09 | met |
+| DRC, LVS, routing | clean | 0 judged DRC markers in the 90 of 450 windows that the deck ran on, LVS clean, 0 router markers | sign-off `drc`, `lvs`, `routing`, r09 | met |
 | SLVT share | at most 32% of cells | 18.0% | `make metrics`, r08 | met |
 | Flops behind clock gates | at least 90% | 97.9% | `make metrics`, r08 | met |
 | Idle standard-cell power | at most 15% of full load | 34.5% (6.65 of 19.26 mW, TT, extracted) | `make power`, r08 database | missed |

@@ -267,9 +267,9 @@ H = 0.
 
 Each row keeps its own copy of match, mismatch, open, extend, open + extend
 and its virtual left column, and each merge lane its own copy of open, extend
-and open + extend. All of them are loaded while no job is in the array, so
-none of these registers fans out beyond its row or lane, and no timing
-exception is needed.
+and open + extend. They load once after each change of the working set, as
+soon as no job is in the array, so none of these registers fans out beyond
+its row or lane, and no timing exception is needed.
 
 PE loop
 ~~~~~~~
@@ -394,8 +394,24 @@ job's first column, and its partial merge, tracker and result register with
 their own flags. A row whose query base is beyond the job's length receives
 no column, so its gates stay closed and its copies of row r - 1's H and F
 stay still. The scoring values and the virtual left columns are copied into
-each row and merge lane while no job is in the array, and are static while
-one is.
+each row and merge lane once after each change of the working set, while
+no job is in the array, and are static otherwise. A flag in the compute
+domain marks the copies stale when the working set is applied and clears
+once they have loaded.
+
+Each row group has a gate of its own above the gates of its four rows and
+its merge slice. It opens while a flag enters the group from above (a
+column, a node's early flag, a predecessor read or a result), while any row
+or lane of the group holds such a flag, while the copies load, and during
+reset. Every leaf enable of the group and the next state of every free
+register in it are functions of those flags, so the group gate never closes
+in a cycle in which a leaf gate would open or a free register would change.
+A group passes a node's early flag to the next group only together with a
+column that goes on, so the groups below a job's last row see no flag at
+all. With 8-base
+queries (the quarter load) groups 2 to 5 then open only for the predecessor
+reads and results that pass down the chain, and in an idle array every group
+is closed.
 
 Job queue
 ---------
@@ -595,7 +611,10 @@ Every register bank of the periphery sits behind its own clock gate, an
 integrated gate of the kit with its test enable on ``scan_en``. Each gate is
 enabled only in cycles in which its registers load, and every gate is also
 enabled while its domain's synchronised reset is asserted, so that gated
-control registers reset. The gates and their enables are:
+control registers reset. The result buffer entries, the result tags, the
+sequencer's job entries and its read queue each have one more gate above
+their entries' gates, open when any entry of the bank is written. The gates
+and their enables are:
 
 .. list-table::
    :header-rows: 1
@@ -791,23 +810,23 @@ The workload's rate is measured at the ports. A copy of its first job runs
 alone to give the fixed latency F, and the rate is the total bases over the
 cycles from the first transfer to the last result, less F.
 
-Sign-off draws mutants from the RTL and runs every test on each. In the CI
-run on commit 270e654, 27 of 30 general and 18 of 20 control mutants were
-caught (the bars are 26 and 14). Of the survivors, two are weaknesses of the bench
-that stay listed: an end-register compare in the H side of one row's partial
-merge, and the column-store cost pick for a gap state above ``open`` in one
-merge lane. The bench reaches both conditions, but not on the path that sets
-a result. Three others change nothing at the ports, which we argue from the
-cycle timing:
+Sign-off draws mutants from the RTL and runs every test on each. In the
+sign-off run of the RTL with row-group gating (run r12), 26 of 30 general and
+18 of 20 control mutants were caught (the bars are 85% and 70%). Of the six
+survivors, two are weaknesses of the bench that stay listed: an end-register
+compare in the H side of one row's partial merge, and the column-store cost
+pick for a gap state above ``open`` in one merge lane. The bench reaches
+both conditions, but not on the path that sets a result. The other four
+change nothing at the ports, which we argue from the cycle timing:
 
-* A row's scoring copy that loads only while a job is in the array still
-  loads the set in force one cycle after the job is taken, because the
-  working set changes only while no job can start, and the row first reads
-  its copy about 26 cycles later.
-* The same copy's gate ignoring reset makes no difference, since the copy
-  reloads on every idle cycle and no job starts before the reload handshake
-  has finished.
-* A read-queue entry written on a wrong push is always rewritten by its real
-  push before it is read, unless 16 reads are queued at once, and the read
-  schedule keeps the queue below eight (at most three entries were measured
-  in every run).
+* The copies' load flag ignoring ``array_busy`` makes no difference, since
+  the copies go stale only when the working set is applied, which needs an
+  empty array and a closed job port. The array is still empty in the next
+  cycle, in which the copies load.
+* A row's copy gate ignoring reset makes no difference, since the copies are
+  stale after reset and load in the first cycle after it, and no job starts
+  before the working set is valid.
+* A read-queue entry written on a wrong push (two mutants, a stuck hit and a
+  stuck push) is always rewritten by its real push before it is read, unless
+  16 reads are queued at once, and the read schedule keeps the queue below
+  eight (at most three entries were measured in every run).

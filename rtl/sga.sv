@@ -53,6 +53,7 @@ module sga #(
   logic         window_valid;
   logic         seq_busy;
   logic         array_busy;
+  logic         cfg_load;
   logic [3:0]   cfg_match;
   logic [3:0]   cfg_mismatch;
   logic [3:0]   cfg_open;
@@ -163,6 +164,7 @@ module sga #(
     .load_hold      (load_hold),
     .start_hold     (start_hold),
     .port_open_next (port_open_next),
+    .cfg_load       (cfg_load),
     .cfg_match      (cfg_match),
     .cfg_mismatch   (cfg_mismatch),
     .cfg_open       (cfg_open),
@@ -184,6 +186,7 @@ module sga #(
     .window_valid   (window_valid),
     .seq_busy       (seq_busy),
     .array_busy     (array_busy),
+    .cfg_load       (cfg_load),
     .cfg_match      (cfg_match),
     .cfg_mismatch   (cfg_mismatch),
     .cfg_open       (cfg_open),

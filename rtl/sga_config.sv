@@ -19,6 +19,7 @@ module sga_config (
   output logic        port_open_next,
 
   // working set
+  output logic        cfg_load,
   output logic [3:0]  cfg_match,
   output logic [3:0]  cfg_mismatch,
   output logic [3:0]  cfg_open,
@@ -56,6 +57,7 @@ module sga_config (
     .load_hold      (load_hold),
     .start_hold     (start_hold),
     .port_open_next (port_open_next),
+    .cfg_load       (cfg_load),
     .cfg_match      (cfg_match),
     .cfg_mismatch   (cfg_mismatch),
     .cfg_open       (cfg_open),

@@ -21,6 +21,7 @@ module sga_config_compute (
   output logic        port_open_next,
 
   // working set
+  output logic        cfg_load,
   output logic [3:0]  cfg_match,
   output logic [3:0]  cfg_mismatch,
   output logic [3:0]  cfg_open,
@@ -127,6 +128,21 @@ module sga_config_compute (
   always_ff @(posedge working_clk) begin
     working <= shadow;
   end
+
+  // The array's copies of the working set load only after it changes, and
+  // wait for the array to empty, so that an idle array doesn't reload them in
+  // every cycle.
+  logic copies_stale;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copies_stale <= 1'b1;
+    end else begin
+      copies_stale <= apply | (copies_stale & array_busy);
+    end
+  end
+
+  assign cfg_load = copies_stale & !array_busy;
 
   // job control
   assign start_hold = load_hold | shadow_full | !working_valid;

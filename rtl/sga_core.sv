@@ -17,6 +17,7 @@ module sga_core
   input  logic         window_valid,
   output logic         seq_busy,
   output logic         array_busy,
+  input  logic         cfg_load,
   input  logic [3:0]   cfg_match,
   input  logic [3:0]   cfg_mismatch,
   input  logic [3:0]   cfg_open,
@@ -134,7 +135,7 @@ module sga_core
       .clk               (clk),
       .rst               (rst),
       .scan_en           (scan_en),
-      .cfg_load          (!array_busy),
+      .cfg_load          (cfg_load),
       .cfg_match         (cfg_match),
       .cfg_mismatch      (cfg_mismatch),
       .cfg_open          (cfg_open),
@@ -175,10 +176,19 @@ module sga_core
   logic [TAG_BITS-1:0] tag_write;
   logic [TAG_BITS-1:0] tag_read;
 
+  logic tag_bank_clk;
+
+  sga_clock_gate u_tag_bank_gate (
+    .clk         (clk),
+    .enable      (job_take | rst),
+    .test_enable (scan_en),
+    .gated_clk   (tag_bank_clk)
+  );
+
   for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_tag
     logic entry_clk;
     sga_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (tag_bank_clk),
       .enable      ((job_take & (tag_write == TAG_BITS'(i))) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)

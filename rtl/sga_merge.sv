@@ -37,7 +37,9 @@ module sga_merge
   input  logic [3:0]         lane_entry_select [4],
   output logic signed [11:0] lane_entry_x [4],
   output logic signed [11:0] lane_entry_h [4],
-  output logic [71:0]        lane_end_regs [4]
+  output logic [71:0]        lane_end_regs [4],
+  // state that can open a gate or change a free register
+  output logic               busy
 );
 
   // read commands, one lane per cycle
@@ -325,6 +327,9 @@ module sga_merge
     skew_0b <= skew_0a;
     skew_1a <= col_q[1];
   end
+
+  assign busy = lane_valid[0] | lane_valid[1] | lane_valid[2] | lane_valid[3] |
+                write_valid[0] | write_valid[1] | write_valid[2] | write_valid[3];
 
   assign store_write = write_valid[3];
   assign store_write_addr = write_slot[3];

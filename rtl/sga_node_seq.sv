@@ -453,6 +453,15 @@ module sga_node_seq
   assign push_position[3] = 2'(push[0]) + 2'(push[1]) + 2'(push[2]);
   assign push_count = 3'(push[0]) + 3'(push[1]) + 3'(push[2]) + 3'(push[3]);
 
+  logic pending_bank_clk;
+
+  sga_clock_gate u_pending_bank_gate (
+    .clk         (clk),
+    .enable      ((|push) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (pending_bank_clk)
+  );
+
   for (genvar e = 0; e < READ_DEPTH; e++) begin : g_pending
     logic     hit [4];
     logic     write;
@@ -471,7 +480,7 @@ module sga_node_seq
       end
     end
     sga_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (pending_bank_clk),
       .enable      (write | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -696,10 +705,19 @@ module sga_node_seq
   assign job_in.rows_left = (job_error != 3'd0) ? 6'd2 : job_length + 6'd1;
   assign job_pop = issue_pass & issue_column.job_last;
 
+  logic job_bank_clk;
+
+  sga_clock_gate u_job_bank_gate (
+    .clk         (clk),
+    .enable      (job_take | rst),
+    .test_enable (scan_en),
+    .gated_clk   (job_bank_clk)
+  );
+
   for (genvar i = 0; i < JOB_DEPTH; i++) begin : g_job_entry
     logic entry_clk;
     sga_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (job_bank_clk),
       .enable      ((job_take & (job_write == 4'(i))) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)

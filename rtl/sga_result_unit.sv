@@ -90,12 +90,21 @@ module sga_result_unit #(
     head_word <= body_empty ? core_word[WORD_BITS-1:0] : body[read_pointer];
   end
 
-  // buffer entries, one clock gate each
+  // buffer entries, one clock gate each below a gate for the whole buffer
+  logic bank_clk;
+
+  sga_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (body_write | rst),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   for (genvar i = 0; i < BODY_DEPTH; i++) begin : g_entry
     assign body_enable[i] = (body_write & (write_pointer == POINTER_BITS'(i))) | rst;
 
     sga_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (bank_clk),
       .enable      (body_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (body_clk[i])

@@ -52,15 +52,20 @@ module sga_row
   output logic [2*ROWS-1:0]  query,
   output logic [5:0]         rows_left,
   output logic               early,
+  output logic               early_on,
   output source_t            source,
   // result chain
   input  logic               up_result_valid,
   input  best_t              up_result,
   output logic               result_valid,
-  output best_t              result
+  output best_t              result,
+  // state that can open a gate or change a free register
+  output logic               busy
 );
 
   logic               live;
+  logic               own_early;
+  logic               pass_next;
   logic               last_row;
   logic               input_clk;
   logic               job_clk;
@@ -87,15 +92,23 @@ module sga_row
       act <= 1'b0;
       pass <= 1'b0;
       end_now <= 1'b0;
-      early <= 1'b0;
+      own_early <= 1'b0;
     end else begin
       live <= up_pass;
       act <= up_pass & up_act;
-      pass <= up_pass & (up_column.job_first ? (up_rows_left >= 6'd3) : (rows_left >= 6'd2));
+      pass <= pass_next;
       end_now <= act & column.last;
-      early <= up_early;
+      own_early <= up_early;
     end
   end
+
+  assign pass_next = up_pass & (up_column.job_first ? (up_rows_left >= 6'd3) : (rows_left >= 6'd2));
+
+  assign early = own_early;
+
+  // The early flag leaves the group only with a column that goes on, so the
+  // groups below a job's last row stay still.
+  assign early_on = own_early & pass_next;
 
   // clock gates
   logic cfg_clk;
@@ -204,7 +217,7 @@ module sga_row
   // Both sums are formed while the registers are compared, since adding s
   // keeps their order.
   assign old_ahead = (up_merged_h > copy_h);
-  assign take_old = early & has_old & (!source.own | old_ahead);
+  assign take_old = own_early & has_old & (!source.own | old_ahead);
   assign diag_in = take_old ? diag_old : diag_own;
 
   // X of the older predecessors. The stored terms go through a maximum tree,
@@ -223,12 +236,12 @@ module sga_row
   logic signed [11:0] x_in;
   logic signed [11:0] h_in;
 
-  assign use_previous = early & source.previous;
-  assign use_entry = early & source.merged;
-  assign use_boundary = early & source.boundary;
+  assign use_previous = own_early & source.previous;
+  assign use_entry = own_early & source.merged;
+  assign use_boundary = own_early & source.boundary;
 
-  assign stored_x = max2(early ? partial_x : SCORE_MIN, use_entry ? entry_x : SCORE_MIN);
-  assign stored_h = max2(early ? partial_h : SCORE_MIN, use_entry ? entry_h : SCORE_MIN);
+  assign stored_x = max2(own_early ? partial_x : SCORE_MIN, use_entry ? entry_x : SCORE_MIN);
+  assign stored_h = max2(own_early ? partial_h : SCORE_MIN, use_entry ? entry_h : SCORE_MIN);
   assign other_x = use_boundary ? boundary_x : stored_x;
   assign other_h = use_boundary ? boundary_h : stored_h;
 
@@ -241,7 +254,7 @@ module sga_row
   always_ff @(posedge input_clk) begin
     diag <= diag_in;
     merge_x <= x_in;
-    own_enable <= !early | source.own;
+    own_enable <= !own_early | source.own;
     merged_h <= h_in;
     column <= up_column;
   end
@@ -400,5 +413,9 @@ module sga_row
   always_ff @(posedge result_clk) begin
     result <= result_in;
   end
+
+  // With every input flag low and busy low, no gate of the row opens and no
+  // free register changes, so the group may stop the row's clock.
+  assign busy = live | act | pass | end_now | own_early | cand_valid | result_valid;
 
 endmodule

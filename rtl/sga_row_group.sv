@@ -85,6 +85,27 @@ module sga_row_group
   logic               node_end [4];
   logic [6:0]         node_slot [4];
 
+  // Group clock gate, above the rows' and merge slice's own gates. It opens
+  // on any input flag of the group and on any busy row or lane. The leaf
+  // enables and the free registers' next states are functions of exactly
+  // these flags, so the group's clock stops only in cycles in which no leaf
+  // gate would open and no free register would change.
+  logic       group_clk;
+  logic [3:0] row_busy;
+  logic [3:0] row_early_on;
+  logic       merge_busy;
+  logic       group_enable;
+
+  assign group_enable = rst | cfg_load | up_pass | up_early | up_result_valid | up_read_valid |
+                        (|row_busy) | merge_busy;
+
+  sga_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_enable),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
   for (genvar j = 0; j < 4; j++) begin : g_row
     assign lane_end_now[j] = lane_end_now_vec[j];
 
@@ -92,7 +113,7 @@ module sga_row_group
       .ROW  (4 * GROUP + j),
       .ROWS (ROWS)
     ) u_row (
-      .clk             (clk),
+      .clk             (group_clk),
       .rst             (rst),
       .scan_en         (scan_en),
       .cfg_load        (cfg_load),
@@ -128,11 +149,13 @@ module sga_row_group
       .query           (chain_query[j + 1]),
       .rows_left       (chain_rows_left[j + 1]),
       .early           (chain_early[j + 1]),
+      .early_on        (row_early_on[j]),
       .source          (chain_source[j + 1]),
       .up_result_valid (chain_result_valid[j]),
       .up_result       (chain_result[j]),
       .result_valid    (chain_result_valid[j + 1]),
-      .result          (chain_result[j + 1])
+      .result          (chain_result[j + 1]),
+      .busy            (row_busy[j])
     );
   end
 
@@ -144,7 +167,7 @@ module sga_row_group
   assign down_merged_h = chain_merged_h[4];
   assign down_query = chain_query[4];
   assign down_rows_left = chain_rows_left[4];
-  assign down_early = chain_early[4];
+  assign down_early = row_early_on[3];
   assign down_source = chain_source[4];
   assign down_result_valid = chain_result_valid[4];
   assign down_result = chain_result[4];
@@ -158,7 +181,7 @@ module sga_row_group
   logic [63:0] store_write_data;
 
   sga_merge u_merge (
-    .clk               (clk),
+    .clk               (group_clk),
     .rst               (rst),
     .scan_en           (scan_en),
     .cfg_load          (cfg_load),
@@ -182,7 +205,8 @@ module sga_row_group
     .lane_entry_select (lane_entry_select),
     .lane_entry_x      (lane_entry_x),
     .lane_entry_h      (lane_entry_h),
-    .lane_end_regs     (lane_end_regs)
+    .lane_end_regs     (lane_end_regs),
+    .busy              (merge_busy)
   );
 
   sga_col_ram u_col_ram (

@@ -64,6 +64,51 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 
+# Registers on trunk nets
+# The tree builder can leave a register on a trunk net, at the far end of a
+# long wire, where one saw 70 ps of clock slew at TT against the 60 ps
+# allowed (run r09). Each such register moves to the nearest leaf buffer that
+# its trunk net drives.
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] || [string match *leaf* [$net getName]]} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [string match *leaf* [[$output getNet] getName]]} {
+      lappend buffers [$iterm getInst]
+    } elseif {[regexp {^(SDFH|DFFHQN)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $buffers] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    set nearest_distance 0
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $buffer
+        set nearest_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr moved
+  }
+}
+result "registers moved from a trunk net to a leaf: $moved"
+
 # Leaf buffers of the ungated tree
 # A leaf drives register clock pins and lies on the path from its clock port
 # through buffers only. An SRAM behind a clock gate would stop with it.

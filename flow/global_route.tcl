@@ -24,7 +24,10 @@ estimate_parasitics -global_routing
 report_corners 5_1_global_route_before
 
 # Repair on global-route parasitics
-repair_design
+# Extracted wires after detailed routing loaded three row boundary nets 7%
+# past the 320 ps slew limit (run r09), so the slew and capacitance targets
+# here keep a margin.
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \

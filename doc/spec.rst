@@ -411,7 +411,9 @@ column that goes on, so the groups below a job's last row see no flag at
 all. With 8-base
 queries (the quarter load) groups 2 to 5 then open only for the predecessor
 reads and results that pass down the chain, and in an idle array every group
-is closed.
+is closed. The group's column store is clocked behind the same gate, since
+it reads and writes only on flags that open it, and its output holds
+between reads.
 
 Job queue
 ---------
@@ -653,7 +655,8 @@ synchronisers and the reset synchronisers.
 Clocks, scan and test
 ---------------------
 
-``clk`` drives the compute domain and every macro. ``ring_clk`` drives only
+``clk`` drives the compute domain and the table macros, and each column
+store runs on its row group's gated clock. ``ring_clk`` drives only
 the ring node and its registers, and the two are asynchronous. Three signals
 cross, each through a two-stage synchroniser: the request from the ring, and
 the acknowledge and the reload request from the compute side. The committed

@@ -15,13 +15,21 @@ proc driver_of {net} {
   return ""
 }
 
-proc ungated_root {net} {
+# Clock port or clock gate behind a net, through buffers only
+proc clock_source {net} {
   for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
     set driver [driver_of $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$driver getInst] getName]
+    }
+    if {![string match BUF* $master]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -32,8 +40,9 @@ proc ungated_root {net} {
 # SRAM clock pins off the tree
 # The tree builder puts every SRAM on a macro tree of its own, which clocks
 # them well before the flops around them. We take their clock pins off the
-# net before the tree and give each SRAM a copy of a nearby leaf buffer
-# after it, so that it sees the registers' latency.
+# net before the tree and give each SRAM a copy of a nearby leaf buffer of
+# the same source after it, so that it sees the registers' latency. The
+# table SRAMs run on clk and each column store on its row group's gate.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -43,13 +52,13 @@ foreach inst [$block getInsts] {
   set root ""
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      set root [ungated_root [$iterm getNet]]
+      set root [clock_source [$iterm getNet]]
       lappend pins $iterm
       $iterm disconnect
     }
   }
   if {$root eq ""} {
-    error "SRAM [$inst getName] is not clocked straight from a clock port"
+    error "SRAM [$inst getName] is not clocked from a clock port or clock gate"
   }
   lappend macro_clocks [list $inst $root $pins]
 }
@@ -109,9 +118,9 @@ foreach net [$block getNets] {
 }
 result "registers moved from a trunk net to a leaf: $moved"
 
-# Leaf buffers of the ungated tree
+# Leaf buffers
 # A leaf drives register clock pins and lies on the path from its clock port
-# through buffers only. An SRAM behind a clock gate would stop with it.
+# or clock gate through buffers only.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -131,7 +140,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set input [[$inst findITerm A] getNet]
-  set root [ungated_root $input]
+  set root [clock_source $input]
   if {$root ne ""} {
     lassign [[$inst findITerm Y] getAvgXY] found x y
     lappend leaves [list $root $inst $input $x $y]
@@ -168,7 +177,7 @@ foreach entry $macro_clocks {
     }
   }
   if {$best eq ""} {
-    error "no ungated leaf of $root_name for SRAM [$inst getName]"
+    error "no leaf of $root_name for SRAM [$inst getName]"
   }
   lassign $best root leaf_inst input x y
   set buffer [odb::dbInst_create $block $macro_buffer sram_clock_buffer_$index]

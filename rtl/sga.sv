@@ -54,6 +54,7 @@ module sga #(
   logic         seq_busy;
   logic         array_busy;
   logic         cfg_load;
+  logic         cfg_stale;
   logic [3:0]   cfg_match;
   logic [3:0]   cfg_mismatch;
   logic [3:0]   cfg_open;
@@ -165,6 +166,7 @@ module sga #(
     .start_hold     (start_hold),
     .port_open_next (port_open_next),
     .cfg_load       (cfg_load),
+    .cfg_stale      (cfg_stale),
     .cfg_match      (cfg_match),
     .cfg_mismatch   (cfg_mismatch),
     .cfg_open       (cfg_open),
@@ -187,6 +189,7 @@ module sga #(
     .seq_busy       (seq_busy),
     .array_busy     (array_busy),
     .cfg_load       (cfg_load),
+    .cfg_stale      (cfg_stale),
     .cfg_match      (cfg_match),
     .cfg_mismatch   (cfg_mismatch),
     .cfg_open       (cfg_open),

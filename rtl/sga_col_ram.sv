@@ -1,4 +1,4 @@
-// Column store, 128x64 with one read and one write port on clk
+// Column store, 128x64 with one read and one write port on one clock
 module sga_col_ram (
   input  logic        clk,
   input  logic        read_enable,

@@ -20,6 +20,7 @@ module sga_config (
 
   // working set
   output logic        cfg_load,
+  output logic        cfg_stale,
   output logic [3:0]  cfg_match,
   output logic [3:0]  cfg_mismatch,
   output logic [3:0]  cfg_open,
@@ -58,6 +59,7 @@ module sga_config (
     .start_hold     (start_hold),
     .port_open_next (port_open_next),
     .cfg_load       (cfg_load),
+    .cfg_stale      (cfg_stale),
     .cfg_match      (cfg_match),
     .cfg_mismatch   (cfg_mismatch),
     .cfg_open       (cfg_open),

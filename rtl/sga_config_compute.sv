@@ -22,6 +22,7 @@ module sga_config_compute (
 
   // working set
   output logic        cfg_load,
+  output logic        cfg_stale,
   output logic [3:0]  cfg_match,
   output logic [3:0]  cfg_mismatch,
   output logic [3:0]  cfg_open,
@@ -143,6 +144,7 @@ module sga_config_compute (
   end
 
   assign cfg_load = copies_stale & !array_busy;
+  assign cfg_stale = copies_stale;
 
   // job control
   assign start_hold = load_hold | shadow_full | !working_valid;

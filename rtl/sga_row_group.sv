@@ -9,6 +9,7 @@ module sga_row_group
   input  logic               rst,
   input  logic               scan_en,
   input  logic               cfg_load,
+  input  logic               cfg_stale,
   input  logic [3:0]         cfg_match,
   input  logic [3:0]         cfg_mismatch,
   input  logic [3:0]         cfg_open,
@@ -85,18 +86,22 @@ module sga_row_group
   logic               node_end [4];
   logic [6:0]         node_slot [4];
 
-  // Group clock gate, above the rows' and merge slice's own gates. It opens
-  // on any input flag of the group and on any busy row or lane. The leaf
-  // enables and the free registers' next states are functions of exactly
-  // these flags, so the group's clock stops only in cycles in which no leaf
-  // gate would open and no free register would change.
+  // Group clock gate, above the gates of the rows and merge slice and the
+  // column store's clock. It opens on any flag that enters the group, on any
+  // busy row or lane, and while the copies of the working set are stale. The
+  // leaf enables, the column store's enables and the free registers' next
+  // states are functions of exactly these flags, so the group's clock stops
+  // only in cycles in which no leaf gate would open, the store neither reads
+  // nor writes, and no free register would change. The stale flag, which
+  // covers the load flag, stands in for it because the load flag waits on
+  // the job count and arrives too late for this gate.
   logic       group_clk;
   logic [3:0] row_busy;
   logic [3:0] row_early_on;
   logic       merge_busy;
   logic       group_enable;
 
-  assign group_enable = rst | cfg_load | up_pass | up_early | up_result_valid | up_read_valid |
+  assign group_enable = rst | cfg_stale | up_pass | up_early | up_result_valid | up_read_valid |
                         (|row_busy) | merge_busy;
 
   sga_clock_gate u_group_gate (
@@ -210,7 +215,7 @@ module sga_row_group
   );
 
   sga_col_ram u_col_ram (
-    .clk          (clk),
+    .clk          (group_clk),
     .read_enable  (store_read),
     .read_addr    (store_read_addr),
     .read_data    (store_read_data),

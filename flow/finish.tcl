@@ -1,6 +1,6 @@
 # Fill, final database, netlist and parasitics of sga
 source flow/corners.tcl
-load_corners 5_route.odb
+load_corners 5_vt_eco.odb
 
 set block [ord::get_db_block]
 

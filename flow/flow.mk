@@ -188,8 +188,10 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb flow/extract.tcl
 $(eval $(call late_stage,5_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/route_eco.tcl,flow/route_eco.tcl))
 
 # The ECO's detailed routing stops with DRT-1231 (run r10), so finishing
-# still starts from the routed database.
-$(eval $(call late_stage,6_final,$(BUILD)/5_route.odb flow/finish.tcl,flow/finish.tcl))
+# starts from the routed database after threshold-voltage swaps, which need
+# no routing.
+$(eval $(call late_stage,5_vt_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/vt_eco.tcl,flow/vt_eco.tcl))
+$(eval $(call late_stage,6_final,$(BUILD)/5_vt_eco.odb flow/finish.tcl,flow/finish.tcl))
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 	@test -f $@

@@ -1,0 +1,154 @@
+# Timing ECO on the routed sga by threshold-voltage swaps alone
+source flow/corners.tcl
+load_corners 5_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/sga_func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+report_corners 5_vt_eco_before
+
+# The kit's LVT, RVT and SLVT cells of one function share their outline and
+# pins, so a swap leaves every wire in place and needs no routing. A data
+# cell on a long path moves one step faster (RVT to LVT, LVT to SLVT) while
+# the hold slack through it at FF keeps the set reserve, and one on a short
+# path moves one step slower while the setup slack through it at SS keeps
+# its reserve. The targets keep some slack for the difference from
+# sign-off's own extraction.
+set setup_target 15
+set hold_target 5
+set setup_reserve 50
+set hold_reserve 20
+
+proc faster {master} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return ${base}_ASAP7_75t_SL
+  }
+  return ""
+}
+
+# Path objects don't survive a timing update, so each path is read into
+# names before any swap or slack query.
+proc path_pins {path_end} {
+  set pins {}
+  foreach point [lrange [get_property $path_end points] 1 end-1] {
+    set name [get_full_name [get_property $point pin]]
+    if {[get_property [get_pins $name] direction] eq "output"} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+# Setup
+# In each round every failing path gets one swap, at its slowest cell that
+# can change.
+set setup_swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max $setup_target \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    lappend candidates [list [get_property $path_end slack] [path_pins $path_end]]
+  }
+  if {[llength $candidates] == 0} {
+    break
+  }
+  set swapped_this_round 0
+  foreach candidate $candidates {
+    lassign $candidate slack pins
+    set best ""
+    set best_delay 0
+    set previous ""
+    foreach name $pins {
+      set pin [get_pins $name]
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      set delay [expr {$previous eq "" ? 0 : $arrival - $previous}]
+      set previous $arrival
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[faster $master] eq "" || [string match ICG* $master] || [string match SDF* $master]} {
+        continue
+      }
+      if {[get_property $pin slack_min] < $hold_reserve} {
+        continue
+      }
+      if {$best eq "" || $delay > $best_delay} {
+        set best $cell
+        set best_delay $delay
+      }
+    }
+    if {$best ne ""} {
+      set master [get_property $best ref_name]
+      replace_cell $best [faster $master]
+      incr setup_swaps
+      incr swapped_this_round
+      puts "swap [get_full_name $best] $master -> [faster $master] (setup [format %.1f $slack] ps)"
+    }
+  }
+  if {$swapped_this_round == 0} {
+    break
+  }
+}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  puts "setup unmended [get_full_name [get_property $path_end endpoint]] [format %.1f [get_property $path_end slack]] ps"
+}
+result "threshold-voltage swaps for setup $setup_swaps"
+
+proc slower {master} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return ${base}_ASAP7_75t_R
+  }
+  return ""
+}
+
+# Hold
+set swaps 0
+for {set round 0} {$round < 8} {incr round} {
+  set paths [find_timing_paths -path_delay min -sort_by_slack -slack_max $hold_target \
+    -group_path_count 10000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set candidates {}
+  foreach path_end $paths {
+    lappend candidates [list [get_property $path_end slack] [path_pins $path_end]]
+  }
+  set swapped_this_round 0
+  foreach candidate $candidates {
+    lassign $candidate slack pins
+    foreach name $pins {
+      set pin [get_pins $name]
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set target [slower $master]
+      if {$target eq "" || [string match ICG* $master] || [string match SDF* $master]} {
+        continue
+      }
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack < $setup_reserve} {
+        continue
+      }
+      replace_cell $cell $target
+      incr swaps
+      incr swapped_this_round
+      puts "swap [get_full_name $cell] $master -> $target (setup slack [format %.1f $setup_slack] ps, hold [format %.1f $slack] ps)"
+      break
+    }
+  }
+  if {$swapped_this_round == 0} {
+    break
+  }
+}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  puts "hold unmended [get_full_name [get_property $path_end endpoint]] [format %.1f [get_property $path_end slack]] ps"
+}
+result "threshold-voltage swaps for hold $swaps"
+
+report_corners 5_vt_eco
+save_stage 5_vt_eco.odb

@@ -38,7 +38,7 @@ First review
        three-way maximum with masked own terms, and idle rows are held by
        their clock gate.
      - ``predecessors``; ``make budget-paths`` on the routed database, run
-       r08 (loop +174.1 ps at SS on extracted parasitics)
+       r12 (loop +133.3 ps at SS on extracted parasitics)
    * - R3
      - A compute reset between two staged writes reloads a set that was never
        committed.
@@ -46,7 +46,7 @@ First review
      - Staged and committed sets in the ring domain. After a compute reset
        the compute domain asks for the committed set by the normal
        handshake.
-     - ``resets``, ``config``, sign-off ``crossings`` (run r09)
+     - ``resets``, ``config``, sign-off ``crossings`` (run r13)
    * - R4
      - A staged write or a ring reset during a long drain changes the set
        between request and acknowledge.
@@ -75,7 +75,7 @@ First review
      - serious
      - Every clock gate opens while its domain's reset is asserted.
      - ``make xcheck`` (four-state Icarus run after reset); sign-off
-       ``gatesim`` from random starts on both netlists (run r09)
+       ``gatesim`` from random starts on both netlists (run r13)
    * - R8
      - The first floorplan left too little area per cell and channels under
        14 um beside the macros.
@@ -88,23 +88,22 @@ First review
      - serious
      - The block is fed at its M9 pins like any hard macro, with M5 straps
        over every macro. The chip's drop to those pins comes on top.
-     - sign-off ``ir`` at the sustained workload, run r09 (VDD 1.27%,
-       VSS 1.81%, each SRAM at 4 mW)
+     - sign-off ``ir`` at the sustained workload, run r13 (VDD 1.15%,
+       VSS 1.57%, each SRAM at 4 mW)
    * - R10
      - Ring-domain hold at 300 ps uncertainty needs about 270 ps at each
        endpoint at FF.
      - serious
      - A small ring domain and hold repair with the kit's delay cells.
-     - sign-off hold at FF in both modes, run r09: the ring domain meets
-       hold with 866 HB delay cells, and one ``clk`` path missed by 3.1 ps
-       until the routed ECO of run r10
+     - sign-off hold at FF in both modes, run r13: met with +7.3 ps, and
+       the ring domain meets hold with 886 HB delay cells
    * - R11
      - The row-to-row path through F sets the clock.
      - minor
      - Budgeted with the loop. Row r reads copies of row r-1's H and F that
        its own gate clocks.
-     - ``make budget-paths``, run r08 (row r-1 H to the copies +175.0 ps,
-       copies to H +216.9 ps at SS)
+     - ``make budget-paths``, run r12 (row r-1 H to the copies +58.3 ps,
+       copies to H +236.5 ps at SS)
    * - R12
      - Four result entries limit short job streams, and reordering made
        mixed lengths worse.

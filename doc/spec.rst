@@ -679,17 +679,18 @@ both modes, each of its endpoints needs about 270 ps of added delay at the
 fast corner, which the flow builds from the kit's delay cells.
 
 Clock gating is written into the RTL through ``sga_clock_gate``, a wrapper of
-the kit's integrated clock gate. At placement (run r05) 97.9% of the flops are
-behind a gate. The 406 free flops are the control registers that decide the
-gates' enables, the valids and the credit and pointer counters.
+the kit's integrated clock gate. On the final database of run r12, 99.0% of
+the flops are behind a gate. The 192 free flops are the control registers
+that decide the gates' enables, the valids and the credit and pointer
+counters outside the row groups.
 
 Floorplan
 ---------
 
-The outline comes from the first synthesis at 24 rows. The standard cells
-take 17,704 um2 after the scan swap and the macros 3,090 um2
-(6 x 281 + 2 x 702). At 52% starting utilization the core is 39,990 um2, so
-at 1.4:1 it is 169.0 um high and 236.6 um wide.
+The outline comes from synthesis at 24 rows. In run r12 the standard cells
+take 17,524 um2 after the scan swap and the macros 3,090 um2
+(6 x 281 + 2 x 702). At 52% starting utilization the core is 39,649 um2, so
+at 1.4:1 it is 168.5 um high and 235.3 um wide.
 
 .. list-table::
    :header-rows: 1

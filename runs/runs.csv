@@ -13,3 +13,6 @@ r08,24,6_final (flow timing; extracted SPEF),131247,20462,236.628 x 169.020,59.3
 r09,24,full sign-off of r08 (FAIL: slack hold FF -3.1 ps; clock slew; 3 data slews),131239,20462,236.628 x 169.020,59.3,36.7,0.0,-3.1,0,0,18.0,r09_first_signoff.rst
 r10,24,5_eco on the r08 database (stopped: DRT-1231 in four attempts),131239,n/a,236.628 x 169.020,n/a,25.1 (before repair),0.0,-3.1 (before repair),n/a,stopped,n/a,r10_routed_eco.rst
 r11,24,power check on the r08 database (idle 34.5%, quarter 55.4% of full),131239,20462,236.628 x 169.020,59.3,n/a,n/a,n/a,n/a,n/a,18.0,r11_power.rst
+r12,24,6_final (row-group gating; 5_vt_eco; extracted SPEF),129656,21481,235.332 x 168.480,62.4,18.5,0.0,7.3,0,0 (router),17.0,r12_group_gating.rst
+r13,24,full sign-off of r12 with --record (FAIL: clock slew TT; port skew SS; three stale pending rows),129648,21481,235.332 x 168.480,62.4,18.5,0.0,7.3,0,0,17.0,r13_recorded_signoff.rst
+r14,24,power check on the r12 database (idle 7.3%, quarter 45.8% of full),129648,21481,235.332 x 168.480,62.4,n/a,n/a,n/a,n/a,n/a,17.0,r14_power.rst

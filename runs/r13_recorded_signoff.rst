@@ -18,8 +18,15 @@ fails a pending row that no longer covers a miss::
    fail pending/*: nothing fails under the pending row sga:record: remove the row
 
 We removed those rows, listed the two clock misses below, and ran sign-off
-in full once more without ``--record`` (run r13b), which compares its figures
-with the recorded file.
+in full once more without ``--record`` (run r13b, 43 minutes), which
+compares its figures with the recorded file::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN sga (not signed off): 28 passed; open: clocks; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
+Every check other than ``clocks`` passes, and ``clocks`` fails only on the
+two listed misses.
 
 Figures
 -------

@@ -16,3 +16,4 @@ r11,24,power check on the r08 database (idle 34.5%, quarter 55.4% of full),13123
 r12,24,6_final (row-group gating; 5_vt_eco; extracted SPEF),129656,21481,235.332 x 168.480,62.4,18.5,0.0,7.3,0,0 (router),17.0,r12_group_gating.rst
 r13,24,full sign-off of r12 with --record (FAIL: clock slew TT; port skew SS; three stale pending rows),129648,21481,235.332 x 168.480,62.4,18.5,0.0,7.3,0,0,17.0,r13_recorded_signoff.rst
 r14,24,power check on the r12 database (idle 7.3%, quarter 45.8% of full),129648,21481,235.332 x 168.480,62.4,n/a,n/a,n/a,n/a,n/a,17.0,r14_power.rst
+r13b,24,full sign-off of r12 with the updated pending list (OPEN: clocks),129648,21481,235.332 x 168.480,62.4,18.5,0.0,7.3,0,0,17.0,r13_recorded_signoff.rst

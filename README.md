@@ -15,9 +15,10 @@ and the base memory).
 
 The block is **not signed off**. It is routed to GDS at full size with a
 clock gate per row group (run r12), and the full sign-off run of both modes
-at SS, TT and FF is recorded in `runs/signoff.csv` (run r13). Setup, hold,
-data slew, IR drop, DRC, LVS, routing and the idle power ratio are met. Two
-clock figures miss: five register clock pins see 78.5 ps of slew at TT
+at SS, TT and FF is recorded in `runs/signoff.csv` (run r13). The repeat
+run r13b ends SIGNOFF OPEN, with 28 checks passed and only `clocks` open.
+Setup, hold, data slew, IR drop, DRC, LVS, routing and the idle power ratio
+are met. Two clock figures miss: five register clock pins see 78.5 ps of slew at TT
 against 60 ps, and port register skew at SS is 72.9 ps against 58.8 ps,
 both from nine result-unit registers that the tree builder left on a long
 level-4 net. Quarter-load power is 45.8% of full load against 40%, and the
@@ -52,7 +53,7 @@ otherwise.
 | Four-state run after reset | no control output X or Z | pass | `make xcheck` | met |
 | Mutants | at least 85% and 70% caught | 26 of 30 and 18 of 20 | sign-off `mutants`, r13 | met, two weak spots listed in the specification |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, r13 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in r13: clocks, and three pending rows with nothing left under them; see r13b | r13, r13b | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN in r13b (28 passed, `clocks` open); r13, the recorded run, failed also on three pending rows with nothing left under them | r13, r13b | open |
 
 RTL freeze is declared at commit b37d28d. Runs r12 to r14 built and judged
 that RTL. From here an RTL change needs a reason from a report, a review or

@@ -18,7 +18,7 @@ fails a pending row that no longer covers a miss::
    fail pending/*: nothing fails under the pending row sga:record: remove the row
 
 We removed those rows, listed the two clock misses below, and ran sign-off
-in full once more without ``--record`` (run r13b, 43 minutes), which
+in full once more without ``--record`` (run r13b, 39 minutes), which
 compares its figures with the recorded file::
 
    PASS  record       21 of 21 items passed, 0 s

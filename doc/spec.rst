@@ -815,7 +815,7 @@ alone to give the fixed latency F, and the rate is the total bases over the
 cycles from the first transfer to the last result, less F.
 
 Sign-off draws mutants from the RTL and runs every test on each. In the
-sign-off run of the RTL with row-group gating (run r12), 26 of 30 general and
+sign-off run of the RTL with row-group gating (run r13), 26 of 30 general and
 18 of 20 control mutants were caught (the bars are 85% and 70%). Of the six
 survivors, two are weaknesses of the bench that stay listed: an end-register
 compare in the H side of one row's partial merge, and the column-store cost

@@ -139,5 +139,5 @@ is copied into the repository.
   through `sta::worst_slack`, while its own path report and the finishing
   stage's fresh timing give +18.5 ps (run r12). The cause was not found.
 - The own checks on the final database: `xcheck`, `metrics` and `scan-sim`
-  pass, and `power` fails on the quarter ratio. `make checks-bad` was not run
-  again on this database.
+  pass, and `power` fails on the quarter ratio. `make checks-bad` ran on the
+  same database, and each check rejected its bad input.

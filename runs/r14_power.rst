@@ -44,9 +44,32 @@ rate, so the sequencer, graph loader, job queue and result path work as hard
 as at full load, and groups 2 to 5 still open in 445 of the run's 2,652
 cycles for the predecessor reads and results that pass down the chain (run
 r12). This is the second attempt at the quarter target, after 55.4% in run
-r11. Gating the read chain and result chain below a job's last row, and
-finding the periphery's share from per-instance power, are the next steps,
-and neither was run here.
+r11.
+
+A second OpenROAD session on the same database and activity files summed
+``report_power -instances`` by name (a probe, not part of the repository).
+Synthesis keeps the hierarchy only in register, clock gate and clock buffer
+names, so the combinational cells form one group of their own:
+
+====================================  ===========  ===========
+Cells, in mW                          Quarter      Full
+====================================  ===========  ===========
+Groups 0 and 1 (registers, gates,     3.11         2.98
+its clock subtrees)
+Groups 2 to 5, together               0.28         6.14
+Periphery (sequencer, result path,    2.63         3.37
+configuration, ports, root of the
+tree)
+Hold buffers                          0.31         0.70
+Combinational cells, all              2.68         6.45
+Total                                 9.00         19.64
+====================================  ===========  ===========
+
+The idle groups cost almost nothing. What sets the quarter figure is the
+periphery at the full job rate (13.4% of full load by itself) and the two
+computing groups (15.8%), so the next attempt has to cut the periphery's
+clock and register power, above all the sequencer's (1.17 mW in its
+registers and clock tree in both runs).
 
 Sign-off's own power run of ``test=workload`` (run r13) gives 79.04 mW with
 the SRAMs, against 52.30 mW here (19.64 mW in cells and 32.66 mW in SRAMs).

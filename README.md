@@ -128,9 +128,10 @@ is copied into the repository.
   registers did not apply (run r13). Moving them to the nearest leaf of the
   same source needs a new tree and routing.
 - Quarter-load power is 45.8% of full load against 40%, in the second
-  attempt (run r14, after 55.4% in run r11). The quarter run keeps the full
-  job rate, so the periphery works as at full load, and groups 2 to 5 still
-  open for predecessor reads and results passing down the chain.
+  attempt (run r14, after 55.4% in run r11). Groups 2 to 5 now cost
+  0.28 mW at quarter load. The periphery, which works at the full job rate
+  in both runs (2.63 mW, 1.17 mW of it in the sequencer's registers and
+  clock tree), and the two computing groups (3.11 mW) set the figure.
 - The placed cell count is 3.2 times the planned 53,000 (run r05 gives the
   cause; the tree's hold repair added 17,690 buffers in run r12).
 - A window that joins two nodes more than 127 nodes apart returns error 5,

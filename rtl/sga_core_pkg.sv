@@ -35,6 +35,7 @@ package sga_core_pkg;
     logic [6:0] slot;
     logic [1:0] entry;
     logic       init;
+    logic [2:0] last_group;
   } read_t;
 
   // score and place of a job's best, as it moves down the result chain

@@ -4,7 +4,8 @@
 // a column reaches row 0, so that every predecessor read can be placed,
 // earliest deadline first, in the six to three cycles before its node is due.
 // Columns wait in a seven-stage line, during which their base is fetched, and
-// enter row 0 with their job's query.
+// enter row 0 with their job's query. The line moves only a few bits per
+// column, and what a node shares is written once into a small node table.
 module sga_node_seq
   import sga_core_pkg::*;
 #(
@@ -55,6 +56,7 @@ module sga_node_seq
     logic [1:0]      bubbles;
     logic [3:0]      in_job;
     logic [27:0]     distance;
+    logic [2:0]      last_group;
   } node_t;
 
   typedef struct packed {
@@ -63,6 +65,7 @@ module sga_node_seq
     logic [6:0] slot;
     logic [1:0] entry;
     logic       init;
+    logic [2:0] last_group;
   } pending_t;
 
   typedef struct packed {
@@ -86,6 +89,7 @@ module sga_node_seq
   logic [7:0] job_first_node;
   logic [7:0] job_last_node;
   logic [2:0] job_error;
+  logic [2:0] job_last_group;
   logic       slot_valid;
   logic       slot_last;
 
@@ -94,6 +98,9 @@ module sga_node_seq
   assign job_length = job_word[69:64];
   assign job_first_node = job_word[77:70];
   assign job_last_node = job_word[85:78];
+
+  // reads stop after the row group of the job's last row
+  assign job_last_group = 3'((job_length - 6'd1) >> 2);
 
   // first fault in code order
   always_comb begin
@@ -138,13 +145,17 @@ module sga_node_seq
   logic       decode_last;
   logic [7:0] decode_job_first;
   logic [2:0] decode_error;
+  logic [2:0] fetch_last_group;
+  logic [2:0] decode_last_group;
 
   always_ff @(posedge fetch_clk) begin
     fetch_node <= table_addr + 8'd1;
     if (!fetch_open) begin
       fetch_last <= job_last_node;
       fetch_first <= job_first_node;
+      fetch_last_group <= job_last_group;
     end
+    decode_last_group <= fetch_open ? fetch_last_group : job_last_group;
     decode_node <= table_addr;
     decode_first <= !fetch_open;
     decode_last <= slot_last;
@@ -202,6 +213,7 @@ module sga_node_seq
   assign decoded.addr = table_data[12:0];
   assign decoded.length = node_length;
   assign decoded.in_job = in_job;
+  assign decoded.last_group = decode_last_group;
   // a node of one base with four predecessors is followed by three bubbles
   assign decoded.bubbles = ({10'b0, in_job_count} > node_length) ? 2'(in_job_count - node_length[2:0]) : 2'd0;
 
@@ -394,23 +406,12 @@ module sga_node_seq
   // column leaving the schedule
   logic    emit_live;
   logic    emit_act;
-  column_t emit;
+  logic    node_start;
   source_t emit_source;
 
   assign emit_live = is_token | is_base;
   assign emit_act = is_base;
-
-  always_comb begin
-    emit = '0;
-    emit.first = is_first;
-    emit.last = is_last;
-    emit.job_first = current.first & (is_token | is_first);
-    emit.job_last = is_token | (current.last & is_last);
-    emit.node = current.node;
-    emit.offset = offset;
-    emit.error = is_token ? current.error : 3'd0;
-    emit.seq = current_seq;
-  end
+  assign node_start = is_token | is_first;
 
   always_comb begin
     emit_source = '0;
@@ -443,7 +444,7 @@ module sga_node_seq
     logic [6:0] distance;
     assign distance = current.distance[7 * i +: 7];
     assign pred_pending[i] = {current_seq - 6'(distance), distance >= 7'd16, current.node[6:0] - distance, now,
-                              push_position[i] == 2'd0};
+                              push_position[i] == 2'd0, current.last_group};
   end
 
   assign push = is_first ? pred_read : 4'd0;
@@ -547,16 +548,80 @@ module sga_node_seq
     read_cmd.slot <= pending_head.slot;
     read_cmd.entry <= pending_head.entry;
     read_cmd.init <= pending_head.init;
+    read_cmd.last_group <= pending_head.last_group;
   end
 
   // issue line with base fetch
 
+  // What a node shares is written once, at its first column, into an entry
+  // of the node table. Eight entries cover the seven stages and the column
+  // being emitted, so an entry is never rewritten while a column of its node
+  // is still in the line.
+  localparam int LINE_NODES = 8;
+
+  typedef struct packed {
+    logic [7:0]  node;
+    logic [2:0]  error;
+    logic [5:0]  seq;
+    logic        job_first;
+    logic        job_last;
+    logic [12:0] addr;
+    source_t     source;
+  } line_node_t;
+
+  line_node_t  line_node [LINE_NODES];
+  line_node_t  node_in;
+  logic [2:0]  node_index;
+  logic [2:0]  emit_index;
+
+  assign node_in.node = current.node;
+  assign node_in.error = is_token ? current.error : 3'd0;
+  assign node_in.seq = current_seq;
+  assign node_in.job_first = current.first;
+  assign node_in.job_last = current.last;
+  assign node_in.addr = base_address;
+  assign node_in.source = emit_source;
+
+  assign emit_index = node_start ? node_index + 3'd1 : node_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_index <= '0;
+    end else begin
+      node_index <= emit_index;
+    end
+  end
+
+  logic line_node_bank_clk;
+
+  sga_clock_gate u_line_node_bank_gate (
+    .clk         (clk),
+    .enable      (node_start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (line_node_bank_clk)
+  );
+
+  for (genvar i = 0; i < LINE_NODES; i++) begin : g_line_node
+    logic entry_clk;
+    sga_clock_gate u_gate (
+      .clk         (line_node_bank_clk),
+      .enable      ((node_start & (emit_index == 3'(i))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+    line_node_t entry;
+    always_ff @(posedge entry_clk) begin
+      entry <= node_in;
+    end
+    assign line_node[i] = entry;
+  end
+
+  // per-column bits
   logic        line_live [LINE];
   logic        line_act [LINE];
-  column_t     line_column [LINE];
-  logic [12:0] line_addr [LINE];
-  source_t     line_source [LINE - 1];
   logic        line_first [LINE];
+  logic        line_last [LINE];
+  logic [2:0]  line_index [LINE];
   logic        line_clk [LINE];
   logic        line_any;
 
@@ -576,6 +641,61 @@ module sga_node_seq
     end
   end
 
+  for (genvar k = 0; k < LINE; k++) begin : g_line
+    logic previous_live;
+    if (k == 0) begin : g_head
+      assign previous_live = emit_live;
+    end else begin : g_body
+      assign previous_live = line_live[k - 1];
+    end
+    sga_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (previous_live | rst),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk[k])
+    );
+    logic       first_q;
+    logic       last_q;
+    logic [2:0] index_q;
+    if (k == 0) begin : g_load
+      always_ff @(posedge line_clk[k]) begin
+        first_q <= is_first;
+        last_q <= is_last;
+        index_q <= emit_index;
+      end
+    end else begin : g_move
+      always_ff @(posedge line_clk[k]) begin
+        first_q <= line_first[k - 1];
+        last_q <= line_last[k - 1];
+        index_q <= line_index[k - 1];
+      end
+    end
+    assign line_first[k] = first_q;
+    assign line_last[k] = last_q;
+    assign line_index[k] = index_q;
+  end
+
+  // A node's bases leave the schedule on consecutive cycles, so the base
+  // address of stage 4 and the offset of stage 6 count on from the node's
+  // first column.
+  logic        fetch_head;
+  logic        out_head;
+  logic [12:0] fetch_address;
+  logic [4:0]  select_address;
+  logic [12:0] out_offset;
+  logic [1:0]  out_base;
+
+  assign fetch_head = line_first[3] | (line_live[3] & !line_act[3]);
+  assign out_head = line_first[LINE - 2] | (line_live[LINE - 2] & !line_act[LINE - 2]);
+
+  always_ff @(posedge line_clk[4]) begin
+    fetch_address <= fetch_head ? line_node[line_index[3]].addr : fetch_address + 13'd1;
+  end
+
+  always_ff @(posedge line_clk[5]) begin
+    select_address <= fetch_address[4:0];
+  end
+
   // base word of stage 4, read only when it changes
   logic [7:0]  word_tag;
   logic        word_tag_valid;
@@ -586,7 +706,7 @@ module sga_node_seq
   logic        tag_clk;
   logic        buffer_clk;
 
-  assign base_addr = line_addr[4][12:5];
+  assign base_addr = fetch_address[12:5];
   assign base_read = line_act[4] & (!word_tag_valid | (word_tag != base_addr));
 
   // The loader writes the base memory only while the sequencer is idle, so
@@ -624,58 +744,38 @@ module sga_node_seq
   end
 
   assign word_now = word_fresh ? base_data : word_buffer;
-  assign line_base = word_now[{line_addr[5][4:0], 1'b0} +: 2];
+  assign line_base = word_now[{select_address, 1'b0} +: 2];
 
-  for (genvar k = 0; k < LINE; k++) begin : g_line
-    logic previous_live;
-    if (k == 0) begin : g_head
-      assign previous_live = emit_live;
-    end else begin : g_body
-      assign previous_live = line_live[k - 1];
-    end
-    sga_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (previous_live | rst),
-      .test_enable (scan_en),
-      .gated_clk   (line_clk[k])
-    );
-    column_t     column_q;
-    logic [12:0] addr_q;
-    if (k == 0) begin : g_load
-      always_ff @(posedge line_clk[k]) begin
-        column_q <= emit;
-        addr_q <= base_address;
-      end
-    end else if (k == LINE - 1) begin : g_last
-      always_ff @(posedge line_clk[k]) begin
-        column_q <= line_column[k - 1];
-        column_q.base <= line_base;
-        addr_q <= line_addr[k - 1];
-      end
-    end else begin : g_move
-      always_ff @(posedge line_clk[k]) begin
-        column_q <= line_column[k - 1];
-        addr_q <= line_addr[k - 1];
-      end
-    end
-    assign line_column[k] = column_q;
-    assign line_addr[k] = addr_q;
-    assign line_first[k] = column_q.first;
-    // sources leave the line one stage early
-    if (k == 0) begin : g_source_load
-      source_t source_q;
-      always_ff @(posedge line_clk[k]) begin
-        source_q <= emit_source;
-      end
-      assign line_source[k] = source_q;
-    end else if (k < LINE - 1) begin : g_source_move
-      source_t source_q;
-      always_ff @(posedge line_clk[k]) begin
-        source_q <= line_source[k - 1];
-      end
-      assign line_source[k] = source_q;
-    end
+  always_ff @(posedge line_clk[LINE - 1]) begin
+    out_offset <= out_head ? 13'd0 : out_offset + 13'd1;
+    out_base <= line_base;
   end
+
+  // column into row 0
+  line_node_t out_node;
+  line_node_t source_node;
+  logic       out_token;
+  column_t    out_column;
+
+  assign out_node = line_node[line_index[LINE - 1]];
+  assign source_node = line_node[line_index[LINE - 2]];
+  assign out_token = line_live[LINE - 1] & !line_act[LINE - 1];
+
+  always_comb begin
+    out_column.first = line_first[LINE - 1];
+    out_column.last = line_last[LINE - 1];
+    out_column.job_first = out_node.job_first & (out_token | line_first[LINE - 1]);
+    out_column.job_last = out_token | (out_node.job_last & line_last[LINE - 1]);
+    out_column.node = out_node.node;
+    out_column.offset = out_offset;
+    out_column.base = out_base;
+    out_column.error = out_node.error;
+    out_column.seq = out_node.seq;
+  end
+
+  logic unused_line;
+  assign unused_line = ^{out_node.addr, out_node.source, source_node.node, source_node.error, source_node.seq,
+                         source_node.job_first, source_node.job_last, source_node.addr};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -747,11 +847,11 @@ module sga_node_seq
 
   // sources of a first base reach row 0 one cycle ahead of its column
   assign issue_early = line_act[LINE - 2] & line_first[LINE - 2];
-  assign issue_source = line_source[LINE - 2];
+  assign issue_source = source_node.source;
 
   assign issue_pass = line_live[LINE - 1];
   assign issue_act = line_act[LINE - 1];
-  assign issue_column = line_column[LINE - 1];
+  assign issue_column = out_column;
   assign job_head = job_q[job_read];
   assign issue_query = job_head.query;
   assign issue_rows_left = job_head.rows_left;

@@ -5,7 +5,7 @@
 // before the node two cycles early and the rest in the input stage, one
 // cycle before the PE. When this row is the job's last, it keeps the job's
 // best and, after the job's last column, starts the result down the result
-// chain.
+// chain, which runs on its group's result clock.
 module sga_row
   import sga_core_pkg::*;
 #(
@@ -55,10 +55,12 @@ module sga_row
   output logic               early_on,
   output source_t            source,
   // result chain
+  input  logic               result_clk,
   input  logic               up_result_valid,
   input  best_t              up_result,
   output logic               result_valid,
   output best_t              result,
+  output logic               result_busy,
   // state that can open a gate or change a free register
   output logic               busy
 );
@@ -72,7 +74,7 @@ module sga_row
   logic               compute_clk;
   logic               track_clk;
   logic               best_clk;
-  logic               result_clk;
+  logic               result_load_clk;
   logic signed [11:0] copy_h;
   logic signed [11:0] copy_f;
   logic signed [11:0] diag;
@@ -388,7 +390,7 @@ module sga_row
   end
 
   // result chain, one row per cycle behind the wavefront
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (rst) begin
       result_valid <= 1'b0;
     end else begin
@@ -397,10 +399,10 @@ module sga_row
   end
 
   sga_clock_gate u_result_gate (
-    .clk         (clk),
+    .clk         (result_clk),
     .enable      (emit | up_result_valid | rst),
     .test_enable (scan_en),
-    .gated_clk   (result_clk)
+    .gated_clk   (result_load_clk)
   );
 
   best_t result_in;
@@ -410,12 +412,14 @@ module sga_row
   assign result_in.node = !emit ? up_result.node : ((cand_error != 3'd0) ? '0 : final_node);
   assign result_in.score = !emit ? up_result.score : ((cand_error != 3'd0) ? '0 : final_score);
 
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge result_load_clk) begin
     result <= result_in;
   end
 
+  assign result_busy = emit | result_valid;
+
   // With every input flag low and busy low, no gate of the row opens and no
   // free register changes, so the group may stop the row's clock.
-  assign busy = live | act | pass | end_now | own_early | cand_valid | result_valid;
+  assign busy = live | act | pass | end_now | own_early | cand_valid;
 
 endmodule

@@ -101,14 +101,26 @@ module sga_row_group
   logic       merge_busy;
   logic       group_enable;
 
-  assign group_enable = rst | cfg_stale | up_pass | up_early | up_result_valid | up_read_valid |
-                        (|row_busy) | merge_busy;
+  assign group_enable = rst | cfg_stale | up_pass | up_early | up_read_valid | (|row_busy) | merge_busy;
 
   sga_clock_gate u_group_gate (
     .clk         (clk),
     .enable      (group_enable),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
+  );
+
+  // Results of the jobs above pass through on a clock of their own, so that
+  // a result crossing the group below a short job's last row leaves the
+  // group's clock stopped.
+  logic       result_clk;
+  logic [3:0] row_result_busy;
+
+  sga_clock_gate u_group_result_gate (
+    .clk         (clk),
+    .enable      (rst | up_result_valid | (|row_result_busy)),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
   );
 
   for (genvar j = 0; j < 4; j++) begin : g_row
@@ -156,10 +168,12 @@ module sga_row_group
       .early           (chain_early[j + 1]),
       .early_on        (row_early_on[j]),
       .source          (chain_source[j + 1]),
+      .result_clk      (result_clk),
       .up_result_valid (chain_result_valid[j]),
       .up_result       (chain_result[j]),
       .result_valid    (chain_result_valid[j + 1]),
       .result          (chain_result[j + 1]),
+      .result_busy     (row_result_busy[j]),
       .busy            (row_busy[j])
     );
   end
@@ -184,6 +198,10 @@ module sga_row_group
   logic        store_write;
   logic [6:0]  store_write_addr;
   logic [63:0] store_write_data;
+  logic        read_out_valid;
+
+  // a read goes on only to groups that hold rows of its job
+  assign down_read_valid = read_out_valid & (down_read.last_group != 3'(GROUP));
 
   sga_merge u_merge (
     .clk               (group_clk),
@@ -194,7 +212,7 @@ module sga_row_group
     .cfg_extend        (cfg_extend),
     .read_in_valid     (up_read_valid),
     .read_in           (up_read),
-    .read_out_valid    (down_read_valid),
+    .read_out_valid    (read_out_valid),
     .read_out          (down_read),
     .store_read        (store_read),
     .store_read_addr   (store_read_addr),

@@ -22,6 +22,41 @@ final: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds
 
 views: $(VIEW_FILES)
 
+# Committed views
+# views/ keeps the LEF, Liberty and SDC of the release, and sign-off's rebuilt
+# check compares them with those in $(BUILD). They are refreshed between the
+# flow and sign-off: make final views, make views-update, commit views/, then
+# make signoff on that commit in the same build folder. No stage or view rule
+# reads views/, so the commit leaves every content hash as it was and the
+# flow redoes nothing. The copy starts no flow, and refuses views older than
+# the final database.
+COMMITTED_VIEWS := sga.lef sga_SS.lib sga_FF.lib $(notdir $(HANDOFF_SDC))
+
+.PHONY: views-update release-checksums
+views-update:
+	@for view in $(COMMITTED_VIEWS); do \
+	  test -s $(BUILD)/$$view || { echo "no $(BUILD)/$$view: run make views first"; exit 1; }; \
+	  test $(BUILD)/$$view -nt $(BUILD)/6_final.odb || { echo "$(BUILD)/$$view is older than 6_final.odb: run make views first"; exit 1; }; \
+	done
+	@mkdir -p views
+	cp $(addprefix $(BUILD)/,$(COMMITTED_VIEWS)) views/
+
+# SHA-256 of the hand-off layout, netlist and parasitics, as a table for the
+# release notes
+RELEASE_FILES := 6_final.gds 6_final.v 6_final.spef
+
+release-checksums:
+	@for file in $(RELEASE_FILES); do \
+	  test -s $(BUILD)/$$file || { echo "no $(BUILD)/$$file" >&2; exit 1; }; \
+	done
+	@rule="================  ================================================================"; \
+	echo "$$rule"; printf '%-16s  %s\n' File SHA-256; echo "$$rule"; \
+	for file in $(RELEASE_FILES); do \
+	  sum=$$(sha256sum < $(BUILD)/$$file) || exit 1; \
+	  printf '%-16s  %s\n' "\`\`$$file\`\`" "$${sum%% *}"; \
+	done; \
+	echo "$$rule"
+
 # Sign-off runs every check even when the first fails, and fails after them.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=

@@ -189,3 +189,16 @@ scheme = "qualified"
 from = ["u_config.u_ring_node.committed[*]_reg"]
 to = ["u_config.u_compute.shadow[*]_reg"]
 reason = "the committed set is held from the request until the acknowledge, and the shadow's clock gate opens only on the synchronised request"
+
+# Hand-off views, committed under views/ after the release run that built them
+[[rebuilt]]
+committed = "views/sga.lef"
+built = "build/sga/sga.lef"
+
+[[rebuilt]]
+committed = "views/sga_*.lib"
+built = "build/sga/sga_*.lib"
+
+[[rebuilt]]
+committed = "views/sga_*.sdc"
+built = "build/sga/sga_*.sdc"

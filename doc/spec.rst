@@ -146,6 +146,20 @@ The sequencer keeps the query and length of up to eleven jobs between
 transfer and the issue of their last column, which covers one-base jobs at
 one per cycle.
 
+The issue line moves only what changes from one column to the next: the
+live, compute, first and last flags and a 3-bit index into a node table of
+eight entries. The schedule writes a node's shared fields (node, error,
+sequence number, the job's first and last node flags, base address and
+predecessor sources) into the table once, at the node's first column or
+token. Stage 4 counts the base address on from the node's first column, so
+the base word is read at t + 7 as before, and stage 6 counts the offset.
+Row 0 gets the column rebuilt from the last stage's flags and its table
+entry, and the sources one stage earlier. Eight entries are enough because
+a node takes at least one column, so the seven stages and the column being
+scheduled hold at most eight nodes, and an entry is written again only after
+the last column of its node has left the line. At the full job rate the line
+clocks 68 flops a cycle besides its 14 flags, against 381 before.
+
 Predecessor read path
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -176,6 +190,11 @@ to row 0 is five registered steps:
    * -
      - T
      - row 0 computes the node's first base
+
+A read carries the row group of its job's last row, taken from the job
+length at the transfer, and a group passes a read on to the group below
+only when the job has rows there. With 8-base queries, reads stop after
+group 1.
 
 The read cycle R lies between T - 6 and T - 3. Each lane keeps four entries,
 picked by T modulo four, because at most four nodes have reads in flight in
@@ -342,7 +361,11 @@ loop. After the job's last column it starts the result down a chain of
 result registers, one row per cycle and one cycle behind that column. Since
 jobs end in issue order, and a row's result register is written either by
 the row above or by its own tracker and never by both in one cycle, results
-leave the last row in job order, at most one per cycle. The job's tag waits
+leave the last row in job order, at most one per cycle. The result
+registers of a row group run on a result clock of their own, gated by a
+result entering the group or held in any of its rows, so a result that
+crosses the groups below a short job's last row leaves their group clocks
+stopped. The job's tag waits
 in a FIFO of ``RESULT_DEPTH`` entries and joins the result word as it leaves.
 
 The core starts a job only against a result credit. A credit is held from
@@ -401,17 +424,17 @@ once they have loaded.
 
 Each row group has a gate of its own above the gates of its four rows and
 its merge slice. It opens while a flag enters the group from above (a
-column, a node's early flag, a predecessor read or a result), while any row
-or lane of the group holds such a flag, while the copies load, and during
-reset. Every leaf enable of the group and the next state of every free
+column, a node's early flag or a predecessor read), while any row or lane
+of the group holds such a flag, while the copies load, and during reset.
+The result registers have a gate of their own beside it (see Result path
+and credits). Every leaf enable of the group and the next state of every free
 register in it are functions of those flags, so the group gate never closes
 in a cycle in which a leaf gate would open or a free register would change.
 A group passes a node's early flag to the next group only together with a
 column that goes on, so the groups below a job's last row see no flag at
-all. With 8-base
-queries (the quarter load) groups 2 to 5 then open only for the predecessor
-reads and results that pass down the chain, and in an idle array every group
-is closed. The group's column store is clocked behind the same gate, since
+all. Reads stop at the job's last group and results pass on their own
+clock, so with 8-base queries (the quarter load) the group gates of groups
+2 to 5 stay closed, and in an idle array every group is closed. The group's column store is clocked behind the same gate, since
 it reads and writes only on flags that open it, and its output holds
 between reads.
 

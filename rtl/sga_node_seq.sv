@@ -688,8 +688,12 @@ module sga_node_seq
   assign fetch_head = line_first[3] | (line_live[3] & !line_act[3]);
   assign out_head = line_first[LINE - 2] | (line_live[LINE - 2] & !line_act[LINE - 2]);
 
+  line_node_t fetch_entry;
+
+  assign fetch_entry = line_node[line_index[3]];
+
   always_ff @(posedge line_clk[4]) begin
-    fetch_address <= fetch_head ? line_node[line_index[3]].addr : fetch_address + 13'd1;
+    fetch_address <= fetch_head ? fetch_entry.addr : fetch_address + 13'd1;
   end
 
   always_ff @(posedge line_clk[5]) begin
@@ -751,14 +755,45 @@ module sga_node_seq
     out_base <= line_base;
   end
 
-  // column into row 0
-  line_node_t out_node;
+  // Row 0 takes the sources and the node's fields from registers, loaded
+  // from the table one stage early and only at a node's first column or
+  // token, so that no table select sits in front of row 0.
   line_node_t source_node;
-  logic       out_token;
-  column_t    out_column;
+  line_node_t head_node;
+  source_t    source_q;
+  line_node_t out_node;
+  logic       source_clk;
+  logic       out_node_clk;
 
-  assign out_node = line_node[line_index[LINE - 1]];
-  assign source_node = line_node[line_index[LINE - 2]];
+  assign source_node = line_node[line_index[LINE - 3]];
+  assign head_node = line_node[line_index[LINE - 2]];
+
+  sga_clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      ((line_act[LINE - 3] & line_first[LINE - 3]) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
+    source_q <= source_node.source;
+  end
+
+  sga_clock_gate u_out_node_gate (
+    .clk         (clk),
+    .enable      (out_head | rst),
+    .test_enable (scan_en),
+    .gated_clk   (out_node_clk)
+  );
+
+  always_ff @(posedge out_node_clk) begin
+    out_node <= head_node;
+  end
+
+  // column into row 0
+  logic    out_token;
+  column_t out_column;
+
   assign out_token = line_live[LINE - 1] & !line_act[LINE - 1];
 
   always_comb begin
@@ -774,8 +809,10 @@ module sga_node_seq
   end
 
   logic unused_line;
-  assign unused_line = ^{out_node.addr, out_node.source, source_node.node, source_node.error, source_node.seq,
-                         source_node.job_first, source_node.job_last, source_node.addr};
+  assign unused_line = ^{fetch_entry.node, fetch_entry.error, fetch_entry.seq, fetch_entry.job_first, fetch_entry.job_last,
+                         fetch_entry.source, source_node.node, source_node.error, source_node.seq,
+                         source_node.job_first, source_node.job_last, source_node.addr, out_node.addr,
+                         out_node.source};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -847,7 +884,7 @@ module sga_node_seq
 
   // sources of a first base reach row 0 one cycle ahead of its column
   assign issue_early = line_act[LINE - 2] & line_first[LINE - 2];
-  assign issue_source = source_node.source;
+  assign issue_source = source_q;
 
   assign issue_pass = line_live[LINE - 1];
   assign issue_act = line_act[LINE - 1];

@@ -245,10 +245,12 @@ proc add_clock_buffer {name master net x y sinks} {
 # MACRO_CLOCK_LEAD before the mean arrival at the registers that launch into
 # it. Setup into the SRAM has about 900 ps to spare, and read data leaves
 # earlier too. A buffer on a tree net arrives like the tree buffer one level
-# below it, which gives the estimate. The legalizer moves the buffer out of
-# the halo.
+# below it, which gives the first choice. The legalizer moves the buffer out
+# of the halo. That estimate leaves out the wire from the tree net to the
+# buffer, which is measured once the tree is placed (see SRAM clock leads).
 read_sdc_after_tree placement
 set lead $::env(MACRO_CLOCK_LEAD)
+set sram_clocks {}
 set index 0
 foreach entry $macro_clocks {
   lassign $entry inst root_name pins
@@ -273,6 +275,7 @@ foreach entry $macro_clocks {
     }
   }
   set launch {}
+  set launch_pins {}
   foreach cell [get_cells -quiet -of_objects [get_fanin -to $inputs -startpoints_only -flat]] {
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {$clock_pin eq "" || ![regexp {^(SDFH|DFFHQN|DFFASRHQN)} [get_property $cell ref_name]]} {
@@ -281,6 +284,7 @@ foreach entry $macro_clocks {
     set time [arrival_at [get_full_name $clock_pin] fast]
     if {$time ne ""} {
       lappend launch $time
+      lappend launch_pins [get_full_name $clock_pin]
     }
   }
   if {[llength $launch] == 0} {
@@ -288,8 +292,15 @@ foreach entry $macro_clocks {
   }
   set launch_mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
 
-  lassign [earlier_net $input [arrival_at "[$leaf_inst getName]/Y" fast] [expr {$launch_mean - $lead}] fast] net estimate
+  set target [expr {$launch_mean - $lead}]
+  lassign [earlier_net $input [arrival_at "[$leaf_inst getName]/Y" fast] $target fast] net estimate
   add_clock_buffer sram_clock_$index $::env(MACRO_CLOCK_BUFFER) $net $pin_x $pin_y $pins
+
+  set clock_pins {}
+  foreach iterm $pins {
+    lappend clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  lappend sram_clocks [list [$inst getName] sram_clock_${index}_buffer $clock_pins $launch_pins]
   result "SRAM [$inst getName] on [$net getName], estimate [format %.1f $estimate] ps at FF against a launch mean of [format %.1f $launch_mean] ps"
 }
 global_connect
@@ -312,17 +323,24 @@ proc clock_arrivals {corner} {
   return [list [expr {[dict get $means $corner] * 1e12}] $times]
 }
 
-# Registers that take a port's input or drive a port, by their names in the
-# timing graph, which carry no escapes. The reset synchronisers' flops, with
-# their asynchronous clear, count too: the second stage drives the readies
-# and result_valid, and run r16 found it 82.7 ps late at SS.
-proc port_registers {} {
-  set inputs [get_ports -quiet {job_valid job_data[*] graph_valid graph_data[*] result_ready}]
-  set outputs [get_ports -quiet {job_ready graph_ready result_valid result_data[*]}]
+# Registers on the ports' paths, as sign-off picks them: every register of
+# clk that takes a port's input on its data or scan input, or drives an
+# output. The scan ports count, so each chain's first and last flop is in;
+# without them the set came to 326 against sign-off's 342 (run r19). The
+# reset synchronisers' flops count through the readies and result_valid that
+# they drive, and the scan enable, which reaches only SE pins, adds none.
+proc port_registers {times} {
   set names {}
-  foreach cell [get_cells -quiet -of_objects [concat [get_fanout -from $inputs -endpoints_only -flat] \
-      [get_fanin -to $outputs -startpoints_only -flat]]] {
-    if {[regexp {^(SDFH|DFFHQN|DFFASRHQN)} [get_property $cell ref_name]]} {
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] in {D SI}} {
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $times [get_full_name $cell]/CLK]} {
+        dict set names [get_full_name $cell] [sta::sta_to_db_inst $cell]
+      }
+    }
+  }
+  foreach cell [get_cells -quiet -of_objects [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[dict exists $times [get_full_name $cell]/CLK]} {
       dict set names [get_full_name $cell] [sta::sta_to_db_inst $cell]
     }
   }
@@ -341,8 +359,8 @@ proc worst_port_skew {corner registers} {
 }
 
 estimate_parasitics -placement
-set registers [port_registers]
 lassign [clock_arrivals slow] mean times
+set registers [port_registers $times]
 set target $::env(PORT_SKEW_TARGET)
 set groups {}
 dict for {name inst} $registers {
@@ -474,6 +492,62 @@ result "scan hops within a leaf $hops_within, across leaves $hops_across"
 
 detailed_placement
 check_placement -verbose
+
+# SRAM clock leads
+# Each SRAM's lead is timed again once the tree is placed, since the wire
+# from the tree net to the SRAM's buffer runs up to 130 um for the table
+# SRAMs. Left out of the estimate, it took 30 to 80 ps at FF from the leads
+# (run r19). An SRAM still short of its lead moves its buffer up the branch
+# by as many levels as the shortfall needs, and all are timed again. The
+# buffer stays where it is, so nothing needs legalizing.
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+for {set pass 1} {1} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  set leads {}
+  foreach entry $sram_clocks {
+    lassign $entry name buffer_name clock_pins launch_pins
+    set launch_mean [mean_of [lmap pin $launch_pins {arrival_at $pin fast}]]
+    set arrival [tcl::mathfunc::max {*}[lmap pin $clock_pins {arrival_at $pin fast}]]
+    set short [expr {$lead - ($launch_mean - $arrival)}]
+    set input [[$block findInst $buffer_name] findITerm A]
+    set net [$input getNet]
+    lappend leads [list $name [$net getName] $arrival $launch_mean]
+    if {$short <= 0 || $pass == 3} {
+      continue
+    }
+    set gain 0
+    while {$gain < $short} {
+      set driver [driver_of $net]
+      if {![tree_buffer $driver]} {
+        break
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+      set above_driver [driver_of $above]
+      if {![tree_buffer $above_driver]} {
+        break
+      }
+      set gain [expr {$gain + [arrival_at "[[$driver getInst] getName]/Y" fast] - [arrival_at "[[$above_driver getInst] getName]/Y" fast]}]
+      set net $above
+    }
+    if {$net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+foreach entry $leads {
+  lassign $entry name net_name arrival launch_mean
+  result "SRAM $name on $net_name, clock [format %.1f $arrival] ps at FF, launch mean [format %.1f $launch_mean] ps,\
+    lead [format %.1f [expr {$launch_mean - $arrival}]] ps after $pass timing passes"
+}
 
 # Figures with the tree in
 read_sdc_after_tree placement

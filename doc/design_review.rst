@@ -167,3 +167,60 @@ Second review
      - The result buffer and its credits are sized for one-base jobs started
        every cycle.
      - ``mixed`` (sustained phase over windows of one to seven bases)
+
+Review of the power changes
+---------------------------
+
+The changes of release 1.1 to the power structure (reads that stop at the
+job's last row group, a result clock per group, and an issue line that moves
+flags and a node-table index) were reviewed before they were built, by a
+reader who had no part in them. The reader ran the changed RTL in lockstep
+with release 1.0's on the bench's inputs and compared row 0's inputs, every
+group's reads and results and every row's PE registers, cycle by cycle, for
+jobs of 24, 1, 8 and 24 bases, alternating one- and 24-base jobs, tokens of
+every error, a node with four predecessors and one base, resets in mid-job,
+a job in the first cycle after reset, and a scan enable pulse. Outputs,
+reads and results matched in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Row 0's predecessor sources came through the node table's 8-way
+       select. The sources of a first base already lie on the worst path of
+       release 1.0 (15.6 ps of slack at SS into row 0's partial merge), and
+       the select, mapped alone, moved them 349 ps later.
+     - serious
+     - The sources are registered at stage 5 from the table, on first
+       columns only, and the node's fields at stage 6, on a node's first
+       column or token, so row 0 starts from registers as before.
+     - sign-off setup at SS, run r22
+   * - P2
+     - Icarus stopped on a member select of an indexed array of structures
+       (the base address read from the node table), so ``make xcheck`` could
+       not compile the RTL.
+     - serious
+     - The entry is assigned to a structure first, and the member is taken
+       from that.
+     - ``make xcheck``
+   * - P3
+     - The specification still said that a result opens the group gate and
+       that groups 2 to 5 open for reads and results at quarter load.
+     - minor
+     - Gating in the array, Result path and credits and Predecessor read path
+       describe the read cut-off and the result clock.
+     - the specification
+   * - P4
+     - A scan enable pulse of three cycles in mid-job, with no reset after
+       it, returned a wrong tag and then hung with four jobs outstanding.
+       Release 1.0 also went wrong, in other cycles.
+     - minor
+     - Not a fault of the change. The interface states that a shift
+       corrupts the compute state and must be followed by a compute reset.
+     - reader's scan-pulse runs (not in the bench)

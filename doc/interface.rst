@@ -77,7 +77,9 @@ the reset is asserted.
      - in
      - 1, 1
      - south
-     - scan shift enable and test mode; both low in functional use
+     - scan shift enable and test mode; both low in functional use. A
+       shift overwrites the state of both domains, so both resets must be
+       asserted after it before jobs, loads or flits are sent again
    * - ``scan_in``, ``scan_out``
      - in, out
      - 9, 9

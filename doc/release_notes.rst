@@ -4,7 +4,7 @@ Manihiki-SGA release 1.0
 ``sga`` is the sequence-to-graph gap-fill aligner of the pangenome mapping
 accelerator, a flat hard macro on ASAP7 with a 24-row systolic array and
 eight SRAM macros, closed at 850 MHz at SS. Release 1.0 is commit
-de344ab, tagged ``v1.0``, whose files built every figure below; the commits
+de344ab, whose files built every figure below; the commits
 after it change only documents and run records. It carries the RTL of commit b37d28d, at which RTL freeze
 was declared, and is made from the database of run r19, which ran
 ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit de344ab.

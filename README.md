@@ -20,7 +20,7 @@ the project's own checks fails on a target that three attempts have missed:
 standard-cell power at quarter load is 45.1% of full load against at most
 40%. The placed cell count, 2.7 times the planned estimate, is the other
 listed miss. Both stand in `signoff/pending` with their cause. Release 1.0,
-commit de344ab with the tag `v1.0`, is made from this database (see
+commit de344ab, is made from this database (see
 `doc/release_notes.rst`). RTL freeze is declared at commit b37d28d, and the
 RTL has not changed since.
 

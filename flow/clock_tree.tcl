@@ -396,6 +396,128 @@ estimate_parasitics -placement
 lassign [worst_port_skew slow $registers] mean worst
 result "port registers [dict size $registers], worst [format %.1f $worst] ps from the mean of [format %.1f $mean] ps at SS"
 
+# Delay chains on the trunk
+# To match the periphery's gates and free registers to the much deeper row
+# groups, the tree builder puts chains of its root buffer (BUFx12) on the
+# ungated trunk, where they toggle at every load. A trunk buffer that drives
+# only the next tree buffer, within DELAY_REACH, is there for its delay, so it
+# becomes a CTS_DELAY_BUFFER, which burns about a fifth as much per stage.
+# Each chain is then timed at SS and gains or loses small stages next to its
+# last buffer until its delay from the first stage is back where the builder
+# left it, so the tree's balance holds. This comes after the SRAM and port
+# register buffers are hung, so a stage that feeds one of them is no chain
+# member and keeps its size.
+proc delay_load {inst reach} {
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]] > 0 || ![drives_buffer $output]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+  if {abs($load_x - $x) + abs($load_y - $y) > $reach} {
+    return ""
+  }
+  return [[lindex $loads 0] getInst]
+}
+
+proc chain_delay {chain} {
+  lassign $chain members last
+  set first [lindex $members 0]
+  return [expr {[arrival_at "[$last getName]/A" slow] - [arrival_at "[$first getName]/A" slow]}]
+}
+
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set reach [expr {$::env(DELAY_REACH) * $dbu}]
+set next_stage {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [clock_source [[$inst findITerm A] getNet]] ne "clk"} {
+    continue
+  }
+  set load [delay_load $inst $reach]
+  if {$load ne ""} {
+    dict set next_stage $inst $load
+  }
+}
+
+set chains {}
+dict for {inst load} $next_stage {
+  set driver [driver_of [[$inst findITerm A] getNet]]
+  if {$driver ne "" && [dict exists $next_stage [$driver getInst]]} {
+    continue
+  }
+  set members [list $inst]
+  while {[dict exists $next_stage $load]} {
+    lappend members $load
+    set load [dict get $next_stage $load]
+  }
+  set chain [list $members $load]
+  lappend chains [list {*}$chain [chain_delay $chain]]
+}
+
+set swapped 0
+foreach inst [dict keys $next_stage] {
+  if {[$inst getMaster] ne $delay_master} {
+    $inst swapMaster $delay_master
+    incr swapped
+  }
+}
+result "trunk delay chains [llength $chains], buffers [dict size $next_stage], [$delay_master getName] now: $swapped"
+
+set added 0
+set removed 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -placement
+  set updated {}
+  foreach chain $chains {
+    lassign $chain members last target
+    set delay [chain_delay [list $members $last]]
+    set stage [expr {$delay / [llength $members]}]
+    set count [expr {round(($target - $delay) / $stage)}]
+    set input [$last findITerm A]
+    lassign [$input getAvgXY] found x y
+    for {} {$count > 0} {incr count -1} {
+      incr added
+      add_clock_buffer delay_stage_$added [$delay_master getName] [$input getNet] $x $y [list $input]
+      lappend members [$block findInst delay_stage_${added}_buffer]
+    }
+    for {} {$count < 0 && [llength $members] > 1} {incr count} {
+      set stage_inst [lindex $members end]
+      set members [lrange $members 0 end-1]
+      set output [[$stage_inst findITerm Y] getNet]
+      set above [[$stage_inst findITerm A] getNet]
+      $input disconnect
+      odb::dbInst_destroy $stage_inst
+      odb::dbNet_destroy $output
+      $input connect $above
+      incr removed
+    }
+    lappend updated [list $members $last $target]
+  }
+  set chains $updated
+}
+
+estimate_parasitics -placement
+set worst 0
+foreach chain $chains {
+  lassign $chain members last target
+  set error [expr {[chain_delay [list $members $last]] - $target}]
+  if {abs($error) > abs($worst)} {
+    set worst $error
+  }
+}
+result "trunk delay stages added $added, removed $removed, worst chain off its old delay by [format %.1f $worst] ps at SS"
+lassign [worst_port_skew slow $registers] mean worst
+result "port registers with the delay stages, worst [format %.1f $worst] ps from the mean of [format %.1f $mean] ps at SS"
+
 # Scan chains by leaf
 # A hop between two flops of one leaf has no skew, and every such hop met
 # hold at FF by 12 ps or more before repair, while 9,300 hops between leaves
@@ -499,7 +621,9 @@ check_placement -verbose
 # SRAMs. Left out of the estimate, it took 30 to 80 ps at FF from the leads
 # (run r19). An SRAM still short of its lead moves its buffer up the branch
 # by as many levels as the shortfall needs, and all are timed again. The
-# buffer stays where it is, so nothing needs legalizing.
+# buffer stays where it is, so nothing needs legalizing. A trunk delay stage
+# that comes to drive an SRAM buffer gets the root buffer back, since a small
+# stage on that wire put the free registers 75 ps late at SS.
 proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -536,6 +660,10 @@ for {set pass 1} {1} {incr pass} {
     if {$net ne [$input getNet]} {
       $input disconnect
       $input connect $net
+      set driver [[driver_of $net] getInst]
+      if {[$driver getMaster] eq $delay_master} {
+        $driver swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+      }
       incr moved
     }
   }

@@ -39,17 +39,18 @@ result "instances [llength [$block getInsts]], flops $flops, scan flops $scan_fl
 result "cell area after scan swap [format %.1f $cell_area] um2, macro area [format %.1f $macro_area] um2"
 
 # Outline
-# The core holds the cells and macros at the starting utilization, in a
-# rectangle of the set aspect ratio, rounded up to whole rows and sites.
+# The outline was fixed at RTL freeze: the frozen netlist's cells and macros
+# at the starting utilization, in a rectangle of the set aspect ratio,
+# rounded up to whole rows and sites. Later netlists keep it, so that the
+# die stays within its goal, and their own starting utilization is reported.
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} break
 }
-set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_height [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+result "starting utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

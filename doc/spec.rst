@@ -741,7 +741,7 @@ has these levels:
      - The flops of a cluster, all within 35 um of the buffer
 
 The tree's buffers are LVT and its gates RVT. The builder balances the number of levels
-between gated and free flops, not their delay, so the flow adds three steps
+between gated and free flops, not their delay, so the flow adds four steps
 after it:
 
 * A register on a net that also drives tree buffers, or more than 35 um
@@ -749,8 +749,11 @@ after it:
   at the end of the tree gave 78.5 ps of clock slew at TT, against 60 ps.
 * A port register more than 35 ps from the mean arrival at SS moves, with
   the other such registers of its leaf, onto a new leaf higher on the same
-  branch. Sign-off allows 5% of the period (58.8 ps) around the mean, and
-  the step keeps 24 ps of that for the routing.
+  branch. The port registers are those that sign-off judges: every register
+  of ``clk`` that takes an input port on its data or scan input, or drives
+  an output, 342 in all with the scan chains' first and last flops.
+  Sign-off allows 5% of the period (58.8 ps) around the mean, and the step
+  keeps 24 ps of that for the routing.
 * Each SRAM gets a ``BUFx8`` of its own at its clock pins. It hangs on the
   tree of its own source (``clk`` for the table SRAMs, the group gate for a
   column store) at the lowest level that brings the SRAM's clock at FF
@@ -758,7 +761,17 @@ after it:
   SRAM needs 50 ps of hold on its inputs, so this removes most of their hold
   buffers. The price is 50 ps of setup into the SRAM, which has about 900 ps
   to spare, and read data leaves 50 ps earlier, which helps the paths out of
-  the SRAM.
+  the SRAM. Once the tree is placed, each lead is timed again with the wire
+  from the tree net to the buffer (about 50 um for a column store and 130 um
+  for a table SRAM), and a buffer that falls short moves up its branch.
+* The builder matches the periphery's gates and free registers to the deeper
+  row groups with chains of its root buffer on the ungated trunk, which
+  toggle at every load. Every trunk buffer that drives only the next tree
+  buffer within 40 um becomes a ``BUFx2``, and each chain is then timed at SS
+  and gains or loses ``BUFx2`` stages at its end until its delay is back to
+  the builder's. A ``BUFx2`` burns about a fifth as much per stage as a
+  ``BUFx12`` for a similar delay. A stage that comes to drive an SRAM's own
+  buffer keeps the root buffer, since a ``BUFx2`` cannot drive that wire.
 
 The scan chains are then reordered by leaf (see Clocks, scan and test),
 since a hop between two flops of one leaf sees no skew and meets hold at FF
@@ -816,6 +829,9 @@ The outline comes from synthesis at 24 rows. In run r12 the standard cells
 take 17,524 um2 after the scan swap and the macros 3,090 um2
 (6 x 281 + 2 x 702). At 52% starting utilization the core is 39,649 um2, so
 at 1.4:1 it is 168.5 um high and 235.3 um wide.
+The outline was fixed at RTL freeze, and later netlists keep it, so that the
+die stays within its goal of 41,500 um2. Release 1.1's netlist takes
+17,829 um2 after the scan swap and starts at 52.8% in the same core.
 
 .. list-table::
    :header-rows: 1

@@ -22,3 +22,4 @@ r16,24,full sign-off of r15 without --record (FAIL: port skew SS on the reset sy
 r17,24,power check on the r15 database with its SPEF (idle 5.9%; quarter 45.1% of full),129648,19651,235.332 x 168.480,57.8,n/a,n/a,n/a,n/a,n/a,0.3,r17_power.rst
 r18,24,clean checkout of 6ff391d: synthesis to views (final netlist identical to r15),129648,19651,235.332 x 168.480,57.8,15.6,0.0,2.2,0,0 (router),0.3,r19_recorded_signoff.rst
 r19,24,make signoff --record in that checkout at de344ab (rebuilt from the clock tree; SIGNOFF PASS; own power check fails on the quarter ratio),129648,19651,235.332 x 168.480,57.8,16.4,0.0,1.2,0,0,0.28,r19_recorded_signoff.rst
+r20,24,clean checkout of dc73fee: RTL power cuts with the release 1.0 tree; make power 42.3% quarter / 7.0% idle (not signed off; die 42009 um2 over its goal; hold at FF -8.3 ps on the node table SRAM),131956,20061,237.276 x 169.560,57.5,16.3,0.0,-8.3,0,0 (router),n/a,r20_power_cuts.rst

@@ -9,12 +9,12 @@ edge. Power comes in from the top on M9, and a third of the M7 tracks is left
 free for the chip's buses. The ports and their rules are in the interface
 document, and the units behind them in the specification.
 
-Every figure below names the run that made it. Run r19 gives the final
-database, the hand-off views and the recorded sign-off. It ran
-``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit
-de344ab (RTL of commit b37d28d), which rebuilt the block from the clock tree
-stage on, so the floorplan, pins and placement are those of runs r12 and
-r15. The project's own checks ran on the same database.
+Every figure below names the run that made it. Release 1.1 is made from
+the final database of run r21, built in a clean checkout, and its recorded
+sign-off is run r22 (commit 3c310bf). The floorplan keeps RTL freeze's
+outline, and the pins of run r21's ``sga.lef`` have exactly the same boxes as
+those of release 1.0, so the pin tables below still hold. The project's own
+checks ran on the same database.
 
 Outline and pins
 ----------------
@@ -99,10 +99,11 @@ y = 2.151 um to 170.649 um at a pitch of 21.6 um. ``VSS`` straps start at
 x = 4.56 um and ``VDD`` straps at x = 7.76 um (left edges, run r15, the same
 as in run r12, and not rebuilt since).
 
-Static IR drop was measured in sign-off run r19 with every strap as an ideal
+Static IR drop was measured in sign-off run r22 with every strap as an ideal
 source and the sustained workload's activity at TT. Sign-off counts each
 SRAM at its Liberty power plus the specification's 4 mW (see Power), so the
-drop is taken at 86.3 mW in all. The chip's grid must connect to all 22
+drop is taken at 85.3 mW in all. Run r19 of release 1.0 gave the same two
+figures at 86.3 mW. The chip's grid must connect to all 22
 straps.
 
 .. list-table::
@@ -153,7 +154,7 @@ so neither is free for the chip.
 Clocks and port budgets
 -----------------------
 
-.. list-table:: Clocks (latency at the register clock pins, final database of run r19)
+.. list-table:: Clocks (latency at the clock pins, final database of run r21)
    :header-rows: 1
 
    * - Clock
@@ -165,25 +166,26 @@ Clocks and port budgets
      - Pin capacitance
    * - ``clk``
      - 1.176 ns functional, 10 ns in scan shift
-     - 563.4 ps
-     - 322.1 ps
-     - 433.4 to 705.8 ps
-     - 243.1 to 404.6 ps
-     - 19.7 fF
+     - 530.2 ps
+     - 294.2 ps
+     - 373.3 to 666.7 ps
+     - 207.1 to 362.9 ps
+     - 19.0 fF
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
-     - 163.9 ps
-     - 90.6 ps
-     - 146.2 to 183.5 ps
-     - 81.0 to 104.7 ps
-     - 5.9 fF
+     - 172.0 ps
+     - 93.9 ps
+     - 153.9 to 191.9 ps
+     - 84.1 to 108.3 ps
+     - 7.5 fF
 
-The mean latency of ``clk`` is the mean over all 19,170 registers of
+The mean latency of ``clk`` is the mean over all 19,369 registers of
 ``make clock-report``, and that of ``ring_clk`` the finishing stage's
-``RESULT`` line. The finishing stage and sign-off run r19 give the same four
+``RESULT`` line. The finishing stage and sign-off run r22 give the same
 means. The ranges are the rising-edge figures of ``report_clock_latency`` in
-the finishing stage's clock report, where the largest ``clk`` latency at SS
-is a register of the node sequencer (``u_array.u_seq.fetch_open_reg``).
+the finishing stage's clock report. The earliest ``clk`` pins are the SRAMs',
+which lead on purpose, and the latest is a register of the node sequencer
+(``u_array.u_seq.pending_write[0]_reg``).
 The pin capacitance is that of the SS timing model. The block was closed with
 35 ps of setup and 8 ps of hold uncertainty on ``clk`` and 300 ps on
 ``ring_clk``.
@@ -222,14 +224,13 @@ block's side was timed with a ``BUFx2_ASAP7_75t_R`` driving each input and
 
 The chip should balance its own registers on these ports to the block's mean
 latency, since the block's port registers are held within 58.8 ps of that
-mean (5% of the period). In sign-off run r19 all 342 port registers of
-``clk`` are within it, with 56.7 ps at SS, 51.9 ps at TT and 48.6 ps at FF.
-The worst at SS is a result head bit behind its bank gate
-(``u_result_unit.head_word[25]_reg``, 620 ps against the mean of 563.4 ps),
-so the margin is 2.1 ps. The second stage of the compute reset synchroniser,
-which holds the readies and ``result_valid`` low in reset, was 82.7 ps late
-in run r16. Since run r19 the clock tree stage counts the synchronisers'
-flops as registers. The reset pins are
+mean (5% of the period). In sign-off run r22 all 342 port registers of
+``clk`` are within it, with 49.5 ps at SS, 34.3 ps at TT and 26.1 ps at FF.
+The worst at SS is a job entry bit behind its bank gate
+(``u_job_queue.entry0[28]_reg``, 579.6 ps against the mean of 530.2 ps),
+so the margin is 9.3 ps (2.1 ps in release 1.0). The clock tree stage aims
+at the same 342 registers as sign-off, the scan chains' end flops and the
+reset synchronisers' flops among them. The reset pins are
 asynchronous and have no budget. Inside the block each reaches only its own
 synchroniser, within one ``clk`` period.
 
@@ -310,20 +311,20 @@ Scan
 The block has nine chains, stitched by location after placement. Every flop
 is an SDFH scan flop except the ten synchroniser stages.
 
-.. list-table:: Chains of run r19 (``scan_chains.txt``)
+.. list-table:: Chains of run r21 (``scan_chains.txt``)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
      - ``scan_out``
-   * - 0 and 4
+   * - 1, 3, 4, 6 and 7
      - ``clk``
-     - 2,395 each
+     - 2,421 each
      - inverted
-   * - 1, 2, 3, 5, 6 and 7
+   * - 0, 2 and 5
      - ``clk``
-     - 2,396 each
+     - 2,420 each
      - as shifted in
    * - 8
      - ``ring_clk``
@@ -331,11 +332,10 @@ is an SDFH scan flop except the ten synchroniser stages.
      - as shifted in
 
 SDFH has only an inverting output, so a chain of odd length returns its
-pattern inverted. ``make scan-sim`` on the final database of run r19 shifted
-100 bits through every chain (19,234 flops) with no mismatch. The clock
+pattern inverted. ``make scan-sim`` on the final database of run r21 shifted
+100 bits through every chain (19,433 flops) with no mismatch. The clock
 tree stage reorders each chain by leaf buffer, but every chain keeps its
-flops, so the lengths and polarities are those of run r12, and the chain
-file of run r19 has the lengths above.
+flops.
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high, which also
 opens every clock gate. ``scan_mode`` drives no logic in the block and is
@@ -345,13 +345,13 @@ Power
 -----
 
 Standard-cell power comes from the bench's three runs on the final netlist
-of run r19, with zero-delay activity over each run's measurement window read
+of run r21, with zero-delay activity over each run's measurement window read
 into OpenROAD at TT, on the SPEF of the routed database (``make power`` in
-the own checks of run r19). The figures include the wire capacitance, which
+the own checks of run r22). The figures include the wire capacitance, which
 runs r11 and r14 left out. The SRAM figures rest on typical-only views and are estimates, and
 glitch power is left out, because the simulation has no delays.
 
-.. list-table:: Power at TT, run r19
+.. list-table:: Power at TT, run r21
    :header-rows: 1
 
    * - Load
@@ -362,72 +362,36 @@ glitch power is left out, because the simulation has no delays.
      - Cells against full load
    * - full
      - ``workload``, back-to-back 24-base jobs
-     - 21.62 mW
+     - 20.66 mW
      - 32.66 mW
-     - 54.28 mW
+     - 53.32 mW
      - 100%
    * - quarter
      - ``quarter``, 8-base jobs at the same rate
-     - 9.75 mW
-     - 18.04 mW
-     - 27.79 mW
-     - 45.1%
+     - 8.49 mW
+     - 14.63 mW
+     - 23.12 mW
+     - 41.1%
    * - idle
      - ``idle``, no jobs
-     - 1.28 mW
+     - 1.10 mW
      - 5.61 mW
-     - 6.89 mW
-     - 5.9%
+     - 6.71 mW
+     - 5.3%
 
-Sign-off's own power run of ``workload`` in run r19 gives 86.30 mW. It reads
+Sign-off's own power run of ``workload`` in run r22 gives 85.34 mW. It reads
 the same measurement window of the bench (637.98 to 3055.84 ns), but runs
 its own simulation and extraction, and it adds the specification's 4 mW to
 the Liberty figure of each of the eight SRAMs, as its ``macro_mw`` setting
-is added to each instance. By power group, at full load and TT:
-
-.. list-table:: Full load, ``make power`` against sign-off, both of run r19, in mW
-   :header-rows: 1
-
-   * - Group
-     - ``make power``
-     - Sign-off
-     - Difference
-   * - Sequential
-     - 5.77
-     - 5.77
-     - 0.00
-   * - Combinational
-     - 7.56
-     - 7.56
-     - 0.00
-   * - Clock
-     - 8.29
-     - 8.29
-     - 0.00
-   * - Standard cells
-     - 21.62
-     - 21.63
-     - 0.01
-   * - SRAMs, Liberty
-     - 32.66
-     - 32.67
-     - 0.01
-   * - SRAMs, 4 mW each
-     -
-     - 32.00
-     - 32.00
-   * - Total
-     - 54.28
-     - 86.30
-     - 32.02
-
-Sign-off's SRAM row of Liberty power is its macro figure (64.67 mW) less the
-32 mW that it adds. The two agree within 0.01 mW in every other group,
-so the whole difference is the added allowance. For the chip's budget each
-SRAM should be counted once, either at its Liberty estimate or at the
-specification's 4 mW, which come to 32.66 and 32.00 mW for the eight. The
-power targets are judged on ``make power``'s standard-cell ratios, because
-they cover all three loads with one set-up over the bench's windows.
+is added to each instance. Its standard cells come to 20.67 mW (sequential
+5.43, combinational 7.70, clock 7.53), within 0.01 mW of ``make power``, and
+its SRAMs to 64.67 mW, the Liberty figure of 32.67 mW plus the 32 mW that it
+adds. For the chip's budget each SRAM should be counted once, either at its
+Liberty estimate or at the specification's 4 mW, which come to 32.66 and
+32.00 mW for the eight. The power targets are judged on ``make power``'s
+standard-cell ratios, because they cover all three loads with one set-up over
+the bench's windows. The quarter-load ratio misses its target of 40% (see
+Sign-off status).
 
 Timing models and hand-off files
 --------------------------------
@@ -485,14 +449,18 @@ over with its reason.
 ``make view-check`` reads the views back together: the LEF against the
 netlist (pins, directions, supply pins, layers and obstructions), each
 Liberty model in OpenSTA (ports, arcs and clocks) and each SDC against the
-netlist. In run r19 every item passed.
+netlist. In run r22 every item passed. The LEF, the two Liberty models and
+the four SDC files of the release are also kept in ``views/``, and sign-off's
+``rebuilt`` check compares them with those built (7 of 7 in run r22).
 
 There is no TT model and no model of the scan shift mode. In the sessions
-that wrote the views of run r19, the SS view met setup with 16.4 ps and hold
-with 19.5 ps. The FF view met setup with 310.7 ps and reports -1.0 ps of
-hold, against +0.7 ps in the finishing stage and +1.2 ps in sign-off on the
-same database. The cause of the difference was not traced, so the chip
-should keep its own hold margin on the block's ports at FF.
+that wrote the views of run r21, the SS view met setup with 23.6 ps and hold
+with 14.6 ps, and the FF view met setup with 304.2 ps and hold with 5.6 ps,
+the same figures as sign-off. Release 1.0's FF session had reported -1.0 ps
+of hold: it held the ports' driving cells back while the model was written,
+as it still does, and reported its slack from that session, in which every
+port edge was ideal. The slack is now reported after the constraints are
+read again whole. The models themselves did not change.
 
 Known limits
 ------------
@@ -527,28 +495,28 @@ Known limits
        power are estimates.
      - The kit's SRAM macros have abstracts and typical-only Liberty views.
    * - DRC was judged on 87 of the 432 windows, and LVS traced metal and
-       vias only (run r19).
+       vias only (run r22).
      - Sign-off runs the DRC deck on a sample of windows, and the kit has no
-       LVS deck. A further 38,611 markers in 15 rules that stock blocks also
+       LVS deck. A further 38,518 markers in 14 rules that stock blocks also
        break were not judged.
 
 Sign-off status
 ---------------
 
-The block is not signed off. Sign-off run r19 of the final database ended
-SIGNOFF PASS, with 27 checks passed and ``lock``, ``frozen``, ``antenna``,
-``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable (``record``
-wrote 19 figures to ``runs/signoff.csv``). ``lock`` is not applicable in the
-clean checkout, which was made outside the folder that holds the locked
-limits, and ``signoff run --only lock`` passes in the working tree. Setup
-slack is 16.4 ps at SS in ``func`` (960.7 ps in ``shift``) and hold slack
-1.2 ps at FF in both modes. Clock slew at TT is 49.0 ps against 60 ps, data
-slew at SS 310.7 ps against 320 ps, and DRC, LVS and routing are clean.
+The block is not signed off. Sign-off run r22 of the final database ended
+SIGNOFF FAIL on one check: clock slew at TT is 69.4 ps against 60 ps on 17
+of the 19,443 clock pins, all flops of one leaf of the free registers' tree
+in the west periphery, whose buffer stands up to 43 um from them. The
+mutant score is open on the pending list, and 26 checks passed. Setup slack
+is 23.6 ps at SS in ``func`` (930.0 ps in ``shift``) and hold slack 5.6 ps at
+FF in both modes. Data slew at SS is 317.3 ps against 320 ps, and DRC, LVS
+and routing are clean. ``lock`` is not applicable in the clean checkout,
+which was made outside the folder that holds the locked limits.
 
 Of the project's own checks on the same database, ``xcheck``, ``metrics``
-(99.0% of the flops behind clock gates, 0.28% SLVT cells), ``scan-sim`` and
+(99.0% of the flops behind clock gates, 0.22% SLVT cells), ``scan-sim`` and
 ``view-check`` pass. ``power`` fails on the quarter ratio alone, and the
-idle ratio is met at 5.9%. These items stay open in ``signoff/pending``:
+idle ratio is met at 5.3%. These items stay open in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -559,17 +527,21 @@ idle ratio is met at 5.9%. These items stay open in ``signoff/pending``:
      - Run
    * - Quarter-load standard-cell power
      - at most 40% of full load
-     - 45.1% (9.75 of 21.62 mW), after 55.4% in run r11 and 45.8% in run
-       r14
-     - r19
+     - 41.1% (8.49 of 20.66 mW), after 55.4%, 45.8% and 45.1% in runs r11,
+       r14 and r17
+     - r21
+   * - Clock slew at TT
+     - at most 60 ps
+     - 69.4 ps on 17 pins of one leaf
+     - r22
+   * - Mutants caught
+     - at least 85%
+     - 80%, 24 of 30 on the sample redrawn for the changed RTL
+     - r22
    * - Cells as placed
      - about 53,000
-     - 145,559 (2.7 times)
-     - r19
+     - 146,877 (2.8 times)
+     - r21
 
-Run r16 had failed sign-off on the compute reset synchroniser's second
-stage, 82.7 ps late at SS. It is an asynchronous-set flop
-(``DFFASRHQNx1``), which the clock tree stage did not count among the
-registers it moves. Run r19 was rebuilt from the clock tree with that fixed
-and with the routed ECO moving a driver over the data slew limit one VT
-step faster, which mended one pin at 344 ps.
+Release 1.0 (commit de344ab, run r19) ended SIGNOFF PASS with clock slew at
+49.0 ps, and its own power check failed on the quarter ratio at 45.1%.

@@ -1,9 +1,193 @@
-Manihiki-SGA release 1.0
-========================
+Manihiki-SGA release notes
+==========================
 
 ``sga`` is the sequence-to-graph gap-fill aligner of the pangenome mapping
 accelerator, a flat hard macro on ASAP7 with a 24-row systolic array and
-eight SRAM macros, closed at 850 MHz at SS. Release 1.0 is commit
+eight SRAM macros, closed at 850 MHz at SS. Each release is named by the
+commit whose files built its figures. The repository holds no tags.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 3c310bf, made from the database of run r21, which
+``make signoff SIGNOFF_ARGS=--record`` built in a clean checkout and signed
+off as run r22. The commits after it change only documents, run records and
+the pending list. The sign-off command ends SIGNOFF FAIL in run r22 on one check, clock slew at TT, with the mutant score open on the pending list, and the block is not
+signed off: standard-cell power at quarter load is 41.1% of full load
+against at most 40%, and the mutant score of the sample redrawn on the
+changed RTL is 80% against 85%. ``signoff run --release`` on the same
+database RELEASE_RESULT.
+
+Changes
+~~~~~~~
+
+Release 1.1 reopens the RTL to cut the power that a quarter load does not
+need, with release 1.0's breakdown as the reason. No function changed: row
+0's inputs, the predecessor reads and the results of every bench test are
+the same, cycle by cycle, as in release 1.0.
+
+* Predecessor reads carry their job's last row group and stop there, so the
+  groups below a short job's rows stay closed.
+* Results cross the groups below a job's last row on a result clock per
+  group, beside the group gate, rather than on the group clock.
+* The sequencer's issue line moves the column's flags and a 3-bit index into
+  an eight-entry node table, 68 flops a cycle instead of 381. Row 0 still
+  takes its sources and column fields from registers.
+* The clock tree stage builds the trunk's delay chains from ``BUFx2``
+  stages, aims at sign-off's own 342 port registers, and times each SRAM's
+  lead with its wire.
+* The floorplan keeps RTL freeze's outline, which the larger netlist would
+  otherwise have grown past the die goal.
+* The FF timing view's session reports slack with the constraints read
+  whole, the hand-off LEF, Liberty and SDC are kept in ``views/`` and
+  compared by sign-off, and the detail-route stage reports the router's
+  final count.
+
+Figures
+~~~~~~~
+
+Figures that rest on the typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.0, run r19
+     - Release 1.1, runs r21 and r22
+   * - Setup at SS, ``func``, 1.176 ns
+     - slack at least 0
+     - +16.4 ps
+     - +23.6 ps (``shift`` +930.0 ps)
+   * - Hold at FF, both modes
+     - slack at least 0
+     - +1.2 ps
+     - +5.6 ps
+   * - Clock slew at TT
+     - at most 60 ps
+     - 49.0 ps
+     - 69.4 ps on 17 of 19,443 pins (missed)
+   * - Port register skew of ``clk`` at SS
+     - within 58.8 ps of the mean
+     - 56.7 ps
+     - 49.5 ps (0 of 342 over), 34.3 ps at TT, 26.1 ps at FF
+   * - Data slew at SS
+     - at most 320 ps
+     - 310.7 ps
+     - 317.3 ps
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - at most 2% per rail
+     - 1.28% and 1.74%
+     - 1.28% and 1.74% (estimate)
+   * - Standard-cell power at full, quarter and idle load, TT
+     - reported
+     - 21.62, 9.75 and 1.28 mW
+     - 20.66, 8.49 and 1.10 mW
+   * - Quarter-load standard-cell power
+     - at most 40% of full load
+     - 45.1%
+     - 41.1%
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 5.9%
+     - 5.3%
+   * - SRAM power at full, quarter and idle load, TT (Liberty)
+     - reported
+     - 32.66, 18.04 and 5.61 mW
+     - 32.66, 14.63 and 5.61 mW
+   * - Power at full load, sign-off (SRAMs plus 4 mW each)
+     - reported
+     - 86.30 mW
+     - 85.34 mW
+   * - Flops behind clock gates
+     - at least 90%
+     - 99.0%
+     - 99.0%
+   * - SLVT cells
+     - at most 32%
+     - 0.28%
+     - 0.22%
+   * - Die
+     - at most 41,500 um2
+     - 41,411.9 um2
+     - 41,411.9 um2
+   * - Cells as placed (hold cells)
+     - about 53,000
+     - 145,559 (8,388)
+     - 146,877 (7,267)
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - 0 judged DRC markers, LVS clean, 0 router violations, no signal above M7
+   * - Scan shift through every chain
+     - no mismatch
+     - 9 chains, 0 mismatches
+     - 9 chains, 19,433 flops, 0 mismatches
+   * - Mutants caught, all and control
+     - at least 85% and 70%
+     - 26 of 30 and 18 of 20
+     - 24 of 30 and 19 of 20
+   * - Line and branch coverage
+     - at least 90%
+     - 100% and 100%
+     - 100% and 100%
+
+Open items
+~~~~~~~~~~
+
+The four items below are rows of ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Quarter-load standard-cell power
+     - 41.1% of full load against at most 40% (run r21), after 55.4%,
+       45.8% and 45.1% in runs r11, r14 and r17
+     - Groups 0 and 1 do the same work at quarter load as at full load
+       (34.4% of full load on their own), and the sequencer, the clock trunk
+       and the result path still take about 1.7 mW at the full job rate (the
+       specification's Power section).
+   * - Clock slew at TT
+     - 69.4 ps against at most 60 ps on 17 of 19,443 clock pins (run r22)
+     - All 17 are flops of one leaf of the free registers' tree, whose
+       ``BUFx12`` the tree builder placed up to 43 um from its 23 flops. The
+       tree stage must move or split such a leaf, and the back end be rebuilt
+       from the tree. Release 1.0 had 49.0 ps.
+   * - Mutants caught
+     - 24 of 30 (80%) against at least 85% (run r22)
+     - The changed RTL redrew the sample. The survivors need runs that the
+       testbench, held as in release 1.0, does not have, among them a reset
+       while a result crosses a row group on its new result clock.
+   * - Cells as placed
+     - 146,877 against about 53,000, 2.8 times (run r21)
+     - Synthesis alone gives 131,956 cells at 24 rows, most of them in the
+       rows and merge slices (see the specification's Cell count).
+
+Views and checksums
+~~~~~~~~~~~~~~~~~~~
+
+``views/`` holds the LEF, the SS and FF Liberty and the four stand-alone SDC
+files of run r21, generated by ``make views`` and compared with each
+rebuild by sign-off's ``rebuilt`` check (7 of 7 in run r22). The layout,
+netlist and parasitics are not kept in the repository. Their SHA-256 in run
+r21 (``make release-checksums``):
+
+================  ================================================================
+File              SHA-256
+================  ================================================================
+``6_final.gds``   cdfd78f6e69e096afdf1fd8ae4b0079369360e76570d6987ba8032ec446ee5c2
+``6_final.v``     47f928eb9a7b665468fa51b8cc1a74ad6a85f7a10b03a43f16f3267e09a3282b
+``6_final.spef``  cd20b5b1217a8d28dae41eb175d97fa7e9ddd1855b3ed6f73b79e770382b3ab4
+================  ================================================================
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit
 de344ab, whose files built every figure below; the commits
 after it change only documents and run records. It carries the RTL of commit b37d28d, at which RTL freeze
 was declared, and is made from the database of run r19, which ran
@@ -17,7 +201,7 @@ power check fails on the quarter-load ratio, and the placed cell count is
 the other listed miss (see Open items).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -52,14 +236,14 @@ Contents
        review, the table of runs and a record of each run that decided
        something
 
-The views are built by ``make views`` into ``build/sga/`` and are not part
-of the repository: ``sga.lef``, ``sga_SS.lib``, ``sga_FF.lib``, the four
+In release 1.0 the views were built by ``make views`` into ``build/sga/``
+and were not part of the repository: ``sga.lef``, ``sga_SS.lib``, ``sga_FF.lib``, the four
 stand-alone constraint files ``sga_func_SS.sdc``, ``sga_func_FF.sdc``,
 ``sga_shift_SS.sdc`` and ``sga_shift_FF.sdc``, and ``6_final.v``,
 ``6_final.spef`` and ``6_final.gds``. The integration notes describe them.
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 Figures that rest on the typical-only SRAM views are estimates.
 
@@ -153,7 +337,7 @@ Figures that rest on the typical-only SRAM views are estimates.
      - r19
 
 Open items
-----------
+~~~~~~~~~~
 
 Both items below are rows of ``signoff/pending``.
 
@@ -183,7 +367,7 @@ synchroniser, 82.7 ps late at SS, which run r19 fixed by rebuilding from
 the clock tree with the synchronisers' flops counted as registers.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 The release rebuilds from a clean checkout with the installed tools listed
 in the README::

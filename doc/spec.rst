@@ -724,15 +724,16 @@ has these levels:
      - Drives
    * - Root and trunk
      - A ``BUFx12`` at the pin, then four levels of ``BUFx12`` and ``BUFx8``
-       across the core, with the builder's delay buffers that balance levels
-       across the gates
-     - The six group gates, the periphery's bank and leaf gates, the free
-       flops' leaves, and the table SRAMs' own buffers
+       across the core, with the builder's delay chains that balance levels
+       across the gates, built from ``BUFx2`` stages
+     - The six group gates, the six result gates, the periphery's bank and
+       leaf gates, the free flops' leaves, and the table SRAMs' own buffers
    * - Group gate
-     - One integrated gate per row group
+     - One integrated gate per row group, and a result gate beside it
      - A subtree of buffers, with delay buffers where the builder balances
        levels, to the gates of the group's rows and merge slice, and the
-       column store's own buffer
+       column store's own buffer (the result gate: to the rows' result
+       registers and their gates)
    * - Leaf gate
      - One integrated gate per register bank
      - One or two buffer levels, the last of them the leaves
@@ -777,9 +778,9 @@ The scan chains are then reordered by leaf (see Clocks, scan and test),
 since a hop between two flops of one leaf sees no skew and meets hold at FF
 without a buffer.
 
-The aims and what the routed database of run r15 gives (``make
-clock-report``, extracted parasitics, clock arrival at the register clock
-pins in ps, with the mean over all 19,170 registers of ``clk``):
+The aims and what the routed database of run r21 gives (``make
+clock-report``, extracted parasitics, clock arrival at the clock pins in ps,
+with the mean over all 19,369 registers of ``clk`` as the reference):
 
 .. list-table::
    :header-rows: 1
@@ -790,37 +791,165 @@ pins in ps, with the mean over all 19,170 registers of ``clk``):
      - FF: min, mean, max
    * - All registers
      - the reference for port budgets
-     - mean 566.8
-     - mean 324.0
-   * - Gated flops (18,987)
-     - levels balanced with the free flops
-     - 472.5, 566.1, 635.1
-     - 263.9, 323.6, 375.2
-   * - Free flops (183)
-     - as the gated flops
-     - 583.0, 645.4, 668.9
-     - 331.5, 367.8, 383.4
-   * - Port registers (325)
+     - 472.9, 530.2, 626.1
+     - 263.5, 294.2, 341.2
+   * - Gated registers (19,183)
+     - levels balanced with the free registers
+     - 472.9, 529.4, 601.2
+     - 263.5, 293.9, 328.0
+   * - Free registers (186)
+     - as the gated registers
+     - 528.2, 603.7, 626.1
+     - 277.2, 322.1, 341.2
+   * - Port registers (342)
      - within 35 ps of the mean at the tree, 58.8 ps in sign-off
-     - 583.0, 602.7, 623.3
-     - 331.5, 350.6, 372.3
+     - 485.3, 558.4, 579.6 (49.5 off the mean)
+     - 268.5, 306.1, 320.3 (26.1 off the mean)
+   * - Group gates (6)
+     - early by their subtree's depth
+     - 220.4, 243.3, 260.7
+     - 122.7, 135.7, 144.5
+   * - Periphery gates (36)
+     - early by their subtree's depth
+     - 353.3, 454.1, 511.1
+     - 194.9, 248.8, 278.4
    * - Column-store clock pins
      - 50 ps before their launching registers at FF
-     - 41.3 to 56.1 ps before
-     - 21.3 to 31.3 ps before
+     - 91.5 to 107.8 ps before
+     - 51.2 to 62.0 ps before
    * - Table SRAM clock pins
      - 50 ps before their launching registers at FF
-     - 5.8 and 16.9 ps after
-     - 9.0 and 18.4 ps after
+     - 91.4 and 132.4 ps before
+     - 61.8 and 82.0 ps before
 
-The free flops end about 80 ps later than the mean, because the builder
-matches the number of levels on both sides of a clock gate and the gated
-side's levels are faster. The SRAM leads fall short of the aim: the
-estimate leaves out the wire from the chosen tree net to the SRAM's buffer,
-which is short for a column store, hung inside its group's subtree, and long
-for the table SRAMs, which hang on the trunk. The table SRAMs still arrive
-after their registers, and 195 hold cells remain on SRAM inputs (against
-914 in run r12).
+Sign-off's skew over all registers, 153.2 ps at SS here (197.5 ps in run
+r19), is mostly intended or harmless. The SRAMs lead on purpose. The gated
+registers span 128 ps at SS because the row groups' subtrees differ in
+depth and length, and paths between groups are few and short. The free
+registers end 74 ps later than the gated ones on average, which is not
+intended: the builder matches the number of levels on both sides of a gate,
+and the gated side's levels are faster. The port registers sit 49.5 ps from
+the mean at worst, 9.3 ps inside sign-off's limit. The furthest of them are
+on gated leaves (the job queue's entries, and chain ends in merge lanes and
+rows), which the port step cannot move, since their branches have no earlier
+level.
+
+The trunk was planned as a short ungated stretch to the group gates, with
+each group's long branch behind its gate. Placing the six group gates next
+to the ``clk`` pin before the tree was tried and changed nothing: the
+builder laid out the same trunk from where the gates' loads are. Of the
+trunk's power, half was the builder's delay chains that slow the periphery
+to the groups, so those chains are now built from ``BUFx2`` stages (see the
+steps above). At the tree stage, with clock activity alone, the ungated
+trunk takes 0.742 mW in 150 cells, against 1.115 mW in 157 cells with
+release 1.0's tree stage on the same RTL (run r21 against run r20). The
+measured figures at the three loads are in the Power section.
+
+Power
+-----
+
+The power targets are ratios of standard-cell power at TT between the
+bench's three loads, measured by ``make power`` on the routed database with
+its SPEF over each run's measurement window: the sustained run
+(``workload``, 24-base queries), the quarter load (``quarter``, 8-base
+queries at the same job rate) and the idle run (``idle``). Idle must stay at
+or below 15% of full load, and the quarter load at or below 40%.
+
+A quarter load keeps rows 0 to 7, row groups 0 and 1, exactly as busy as a
+full load does. In release 1.0 those two groups took 6.47 mW at quarter load
+against 18.79 mW for all six groups at full load, so with nothing else
+burning the ratio would be 34.4%. Whatever else still burns at quarter load
+comes on top, and each milliwatt of it costs about five points, while a
+milliwatt saved at both loads buys about three. The budget therefore cuts
+power that a quarter load does not need and adds nothing to full load.
+
+Budget
+~~~~~~
+
+The budget was made from release 1.0's breakdown (``make
+power-breakdown`` on the database of run r15 with its SPEF, run r17) before
+the RTL was changed, and the trunk's line from the tree stage's clock-only
+figure. Figures in mW at full, quarter and idle load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 20 34
+
+   * - Unit
+     - Release 1.0, run r17
+     - Budget
+     - Release 1.1, run r21
+     - Change
+   * - Groups 0 and 1
+     - 6.33, 6.47, 0.04
+     - 6.33, 6.47, 0.04
+     - 6.30, 6.44, 0.04
+     - none, the rows' own work
+   * - Groups 2 to 5
+     - 12.46, 0.57, 0.07
+     - 12.46, 0.15, 0.07
+     - 12.41, 0.19, 0.07
+     - reads stop at the job's last group, and results cross the groups
+       below on a result clock per group
+   * - Sequencer
+     - 1.55, 1.55, 0.16
+     - 0.80, 0.80, 0.16
+     - 0.90, 0.90, 0.16
+     - the issue line clocks 68 flops a cycle instead of 381
+   * - Clock trunk
+     - 0.91, 0.91, 0.91
+     - 0.76, 0.76, 0.76
+     - 0.73, 0.73, 0.73
+     - the trunk's delay chains are built from ``BUFx2`` stages
+   * - Hold buffers
+     - 0.19, 0.09, 0.00
+     - 0.19, 0.09, 0.00
+     - 0.13, 0.06, 0.00
+     - none
+   * - Result unit
+     - 0.10, 0.10, 0.06
+     - 0.10, 0.10, 0.06
+     - 0.10, 0.10, 0.06
+     - none
+   * - Other units
+     - 0.09, 0.07, 0.04
+     - 0.09, 0.07, 0.04
+     - 0.09, 0.07, 0.04
+     - none
+   * - Total
+     - 21.63, 9.76, 1.28
+     - 20.73, 8.44, 1.13
+     - 20.66, 8.49, 1.10
+     -
+   * - Quarter and idle against full load
+     - 45.1%, 5.9%
+     - 40.7%, 5.5%
+     - 41.1%, 5.3%
+     -
+
+By this estimate the cuts reach 40.7%, not the 38% that would leave two
+points between the estimate and the routed figure. With groups 0 and 1 at
+6.47 mW, the quarter load's ratio is (6.47 + P) / (18.79 + F), where P and F
+are everything else at quarter and full load. The sequencer, the trunk, the
+result path and the hold buffers work at the full job rate at both loads, so
+P and F differ by little, and 40% needs P below about 1.8 mW and 38% below
+about 1.2 mW. After the cuts the sequencer alone takes 0.80 mW and the trunk
+0.76 mW.
+
+Run r20 measured the RTL cuts alone, with release 1.0's tree stage: the
+sequencer fell to 0.90 mW and groups 2 to 5 to 0.19 mW at quarter load, as
+budgeted, but the trunk rose from 0.91 to 1.11 mW, because the new gates'
+shallow subtrees drew more of the builder's delay chains onto it (42.3%).
+With the chains built from ``BUFx2`` stages, run r21 brought the trunk to
+0.73 mW and the quarter load to 41.1% of full load, against 40.7% in the
+budget. Idle fell to 5.3%. The quarter-load target is still missed, by
+1.1 points, after four attempts, and stays open.
+
+The SRAMs' own figure (typical-only views, an estimate) fell from 18.04 to
+14.63 mW at quarter load, because the column stores of groups 2 to 5 no
+longer read for short jobs. Sign-off's power run adds the specification's
+4 mW for each SRAM to its Liberty figure, for the chip's budget and the IR
+drop.
 
 Floorplan
 ---------

@@ -23,3 +23,5 @@ r17,24,power check on the r15 database with its SPEF (idle 5.9%; quarter 45.1% o
 r18,24,clean checkout of 6ff391d: synthesis to views (final netlist identical to r15),129648,19651,235.332 x 168.480,57.8,15.6,0.0,2.2,0,0 (router),0.3,r19_recorded_signoff.rst
 r19,24,make signoff --record in that checkout at de344ab (rebuilt from the clock tree; SIGNOFF PASS; own power check fails on the quarter ratio),129648,19651,235.332 x 168.480,57.8,16.4,0.0,1.2,0,0,0.28,r19_recorded_signoff.rst
 r20,24,clean checkout of dc73fee: RTL power cuts with the release 1.0 tree; make power 42.3% quarter / 7.0% idle (not signed off; die 42009 um2 over its goal; hold at FF -8.3 ps on the node table SRAM),131956,20061,237.276 x 169.560,57.5,16.3,0.0,-8.3,0,0 (router),n/a,r20_power_cuts.rst
+r21,24,clean checkout (cae0344 to 337b9d0): synthesis to views with the new tree stage and RTL freeze's outline; make power 41.1% quarter / 5.3% idle,131956,19904,235.332 x 168.480,58.4,23.6,0.0,5.6,0,0 (router),0.22,r21_release_build.rst
+r22,24,make signoff --record in that checkout at 3c310bf (no stage rerun; SIGNOFF FAIL on clock slew 69.4 ps at TT; mutants open at 80%; own power check fails at 41.1%),131956,19904,235.332 x 168.480,58.4,23.6,0.0,5.6,0,0,0.22,r22_recorded_signoff.rst

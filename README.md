@@ -11,103 +11,104 @@ the block is a flat hard macro, `sga`, on ASAP7 at 850 MHz (SS, 0.63 V,
 100 C), with eight SRAM macros at 24 rows (six column stores, the node table
 and the base memory).
 
-![Floorplan of the final database, run r19: SRAM macros, row groups by colour, M7 bus stripes and pins by port](runs/sga_floorplan.png)
+![Floorplan of the final database, run r21: SRAM macros, row groups by colour, M7 bus stripes and pins by port](runs/sga_floorplan.png)
 
-The sign-off command passes: `make signoff SIGNOFF_ARGS=--record`, run in a
-clean checkout, ends **SIGNOFF PASS** (run r19, recorded in
-`runs/signoff.csv`). The block is still **not signed off**, because one of
-the project's own checks fails on a target that three attempts have missed:
-standard-cell power at quarter load is 45.1% of full load against at most
-40%. The placed cell count, 2.7 times the planned estimate, is the other
-listed miss. Both stand in `signoff/pending` with their cause. Release 1.0,
-commit de344ab, is made from this database (see
-`doc/release_notes.rst`). RTL freeze is declared at commit b37d28d, and the
-RTL has not changed since.
+Release 1.1 is commit 3c310bf, made from the database of run r21, which
+`make signoff SIGNOFF_ARGS=--record` built in a clean checkout; the recorded
+sign-off is run r22 (`runs/signoff.csv`). The recorded sign-off ended SIGNOFF FAIL on one check, clock slew at TT (69.4 ps against 60 ps on one leaf of 23 flops), with the mutant score open on the pending list. The block is
+**not signed off**. Standard-cell power at quarter load is 41.1% of full
+load against at most 40%, after a fourth attempt that changed the RTL, and
+the mutant score of the redrawn sample is 80% against 85%, since the
+testbench is held as in release 1.0 and has no runs for the survivors. These
+stand in `signoff/pending` with their cause, as do the clock slew miss and
+the placed cell count.
+Release 1.0 is commit de344ab (run r19). See `doc/release_notes.rst`.
 
 ## Targets
 
-Every figure below comes from the final database of run r19, built by
-`make signoff SIGNOFF_ARGS=--record` in a clean checkout (commit de344ab,
-RTL of commit b37d28d), and its recorded sign-off, unless the row names
-another run.
+Every figure below comes from the final database of run r21 and its recorded
+sign-off, run r22 (commit 3c310bf), unless the row names another run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput, back-to-back jobs | at least 0.99 bases per cycle | 1.000, and 1.000 over one- to seven-base windows | bench `test=workload`, `test=mixed`; sign-off `goals` | met |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | slack at least 0 | +16.4 ps (`func`), +960.7 ps (`shift`) | sign-off `slack` | met |
-| Hold at FF, 8 ps uncertainty (300 ps on `ring_clk`) | slack at least 0, both modes | +1.2 ps in both modes | sign-off `slack` | met |
-| Clock slew at TT | at most 60 ps | 49.0 ps | sign-off `clocks` | met |
-| Port register skew | within 58.8 ps of the mean | 56.7 ps at SS, 51.9 ps at TT, 48.6 ps at FF, 0 of 342 over | sign-off `clocks` | met |
-| Data slew at SS | at most 320 ps | 310.7 ps | sign-off `electrical` | met |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | slack at least 0 | +23.6 ps (`func`), +930.0 ps (`shift`) | sign-off `slack` | met |
+| Hold at FF, 8 ps uncertainty (300 ps on `ring_clk`) | slack at least 0, both modes | +5.6 ps in both modes | sign-off `slack` | met |
+| Clock slew at TT | at most 60 ps | 69.4 ps on 17 of 19,443 clock pins, all on one leaf of the free registers' tree | sign-off `clocks` | **missed**, listed in `signoff/pending` |
+| Port register skew | within 58.8 ps of the mean | 49.5 ps at SS, 34.3 ps at TT, 26.1 ps at FF, 0 of 342 over | sign-off `clocks` | met |
+| Data slew at SS | at most 320 ps | 317.3 ps | sign-off `electrical` | met |
 | Static IR drop per rail, SRAMs at 4 mW | at most 2% | VDD 1.28%, VSS 1.74% (estimate: typical-only SRAM views) | sign-off `ir` | met |
 | Signal on M1 to M7, a third of M7 kept | no signal above M7 | 0 nets above M7, 63 bus stripes open | sign-off `routing` | met |
-| DRC, LVS, routing | clean | 0 judged DRC markers (the deck ran on a sample of windows), LVS clean, 0 opens, shorts and rule markers | sign-off `drc`, `lvs`, `routing` | met |
-| SLVT share | at most 32% of cells | 0.28% | `make metrics` | met |
+| DRC, LVS, routing | clean | 0 judged DRC markers, LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` | met |
+| SLVT share | at most 32% of cells | 0.22% | `make metrics` | met |
 | Flops behind clock gates | at least 90% | 99.0% | `make metrics` | met |
-| Standard-cell power, TT, extracted | reported | 21.62 mW full, 9.75 mW quarter, 1.28 mW idle (SRAMs 32.66, 18.04 and 5.61 mW, estimates) | `make power` | reported |
-| Idle standard-cell power | at most 15% of full load | 5.9% | `make power` | met |
-| Quarter-load standard-cell power | at most 40% of full load | 45.1%, after 55.4% (r11) and 45.8% (r14) | `make power`; runs/r17 | missed after three attempts |
-| Full-load power with the SRAMs at 4 mW each | reported | 86.3 mW at TT (estimate) | sign-off `power` | reported |
-| Cells as placed | about 53,000 (an estimate) | 145,559 (2.7 times); 129,648 after synthesis | `make metrics`; the specification's Cell count | missed, see runs/r05 |
-| Outline and starting utilization | 52%, near 1.4:1, die at most 41,500 um2 | 52.9% at the floorplan, 235.3 x 168.5 um core, die 41,412 um2 | sign-off `goals` | met |
-| Scan shift through every chain | no mismatch | 9 chains, 19,234 flops, 0 mismatches | `make scan-sim` | met |
+| Standard-cell power, TT, extracted | reported | 20.66 mW full, 8.49 mW quarter, 1.10 mW idle (SRAMs 32.66, 14.63 and 5.61 mW, estimates) | `make power` | reported |
+| Idle standard-cell power | at most 15% of full load | 5.3% | `make power` | met |
+| Quarter-load standard-cell power | at most 40% of full load | 41.1%, after 55.4% (r11), 45.8% (r14) and 45.1% (r17) | `make power`; runs/r20, the specification's Power section | **missed** after four attempts |
+| Full-load power with the SRAMs at 4 mW each | reported | 85.3 mW at TT (estimate) | sign-off `power` | reported |
+| Cells as placed | about 53,000 (an estimate) | 146,877 (2.8 times), 7,267 of them hold cells; 131,956 after synthesis | `make metrics`; the specification's Cell count | missed, see runs/r05 |
+| Outline and starting utilization | 52%, near 1.4:1, die at most 41,500 um2 | RTL freeze's outline kept: 235.3 x 168.5 um core, die 41,412 um2; this netlist starts at 52.8% | sign-off `goals`; `make check-floorplan` | met |
+| Scan shift through every chain | no mismatch | 9 chains, 19,433 flops, 0 mismatches | `make scan-sim` | met |
 | Four-state run after reset | no control output X or Z | pass | `make xcheck` | met |
-| Mutants | at least 85% and 70% caught | 26 of 30 and 18 of 20 | sign-off `mutants` | met, two weak spots listed in the specification |
+| Mutants | at least 85% and 70% caught | 24 of 30 (80%) and 19 of 20 on the sample redrawn for the changed RTL | sign-off `mutants` | **missed**, listed in `signoff/pending` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | met |
-| Hand-off views | read back together | LEF, Liberty SS and FF, four SDC files, netlist | `make view-check` | met |
-| Sign-off | SIGNOFF PASS and the own checks | SIGNOFF PASS, also with `--release`; `power` fails on the quarter ratio | r19 | open |
+| Hand-off views | read back together, and equal to `views/` | LEF, Liberty SS and FF, four SDC files, netlist: pass; `rebuilt` 7 of 7 | `make view-check`; sign-off `rebuilt` | met |
+| Sign-off | SIGNOFF PASS and the own checks | SIGNOFF FAIL in run r22 on clock slew, with mutants open; `power` fails on the quarter ratio | r22 | open |
 
 ## Closed and open
 
-Closed in runs r15 to r19 (see their records):
+Closed for release 1.1 (runs r20 to r22):
 
-- Clock slew and port skew. The clock tree stage moves registers off far
-  tree nets, gives late port registers their own leaf higher on their
-  branch, and counts the reset synchronisers' flops.
-- Hold padding. The chains are reordered by leaf after the tree, the SRAMs
-  are clocked ahead of their launching registers, and the hold margin comes
-  from the measured shift between estimate and extraction: 8,390 hold cells
-  against 33,505, and 145,559 placed cells against 170,657.
-- The routed ECO recovers SLVT leakage, mends data slew, and takes its
-  figures after a full timing update (the -945.5 ps of run r12 was a stale
-  incremental worst slack).
-- Power is measured with the routed SPEF and over the bench's windows in
-  both `make power` and sign-off; runs/r17 reconciles the two.
-- Hand-off views, their check, the integration notes and the release notes.
+- Power structure for partial load. Predecessor reads stop at the job's last
+  row group, results cross the groups below on a result clock of their own,
+  and the sequencer's issue line clocks 68 flops a cycle instead of 381
+  (runs/r20). The trunk's delay chains are built from `BUFx2` stages.
+- The floorplan keeps RTL freeze's outline, so the die stays at 41,412 um2.
+- The clock tree stage aims at sign-off's own set of 342 port registers and
+  times the SRAM leads with their wire; `make clock-report` gives arrival
+  and skew by kind of sink.
+- The FF timing view's session reports its slack with the constraints read
+  whole (+5.6 ps of hold in run r21, as in sign-off), the hand-off LEF,
+  Liberty and SDC are kept in `views/` and compared at sign-off, and the
+  detail-route stage reports the router's final count.
 
 Open:
 
-- Quarter-load power, 45.1% of full load against 40%, after three
-  attempts. At 24 rows a quarter load computes in a third of the array, and
-  2.7 mW outside the row groups burns alike at both loads (the sequencer at
-  the full job rate and the ungated clock trunk). The RTL cuts estimated
-  from the breakdown reach 42 to 44% at best (runs/r17).
-- Cells as placed, 2.7 times the planned estimate, set by the rows and merge
+- Quarter-load power, 41.1% of full load against 40%, after four attempts.
+  Groups 0 and 1 do the same work at both loads (34.4% of full load on
+  their own), and the sequencer, the clock trunk and the result path still
+  take about 1.7 mW at the full job rate.
+- Clock slew at TT, 69.4 ps on one leaf of the free registers' tree, whose
+  buffer sits up to 43 um from its flops. The tree stage must move or split
+  such a leaf, and the back end be rebuilt from the tree.
+- Mutants, 24 of 30 on the redrawn sample. The survivors need runs that the
+  testbench, held as in release 1.0, does not have.
+- Cells as placed, 2.8 times the planned estimate, set by the rows and merge
   slices at about 5,000 cells each (runs/r05, the specification's Cell
   count).
 - A window that joins two nodes more than 127 nodes apart returns error 5,
   because the column slot is the node index modulo 128.
-- Hold at FF has 1.2 ps of slack and port skew at SS 2.1 ps of margin in
-  the recorded run. The SRAM leads at the tree fall short of their 50 ps aim
-  (the specification's Clock tree section).
+- Data slew at SS has 2.7 ps of margin (317.3 ps against 320 ps).
 - The SRAM views are typical only, so SRAM timing, power and IR drop are
   estimates, and the DRC deck runs on a sample of windows.
 
 ## Documents
 
 - `doc/spec.rst`, the specification: recurrence, units, pipeline, resets,
-  clock gating, the clock tree, floorplan, sizes and margins, and the cell
-  count by unit.
+  clock gating, the clock tree, power budget, floorplan, sizes and margins,
+  and the cell count by unit.
 - `doc/interface.rst`: ports, word layouts, registers and ordering rules.
 - `doc/integration.rst`: the notes for the chip team (pins, supplies and IR
   drop, bus tracks, clocks, resets, ring, scan, power at three loads, views,
   known limits).
 - `doc/design_review.rst`: the review findings and the tests and runs that
   cover them.
-- `doc/release_notes.rst`: what release 1.0 holds, its figures and what is
-  open.
+- `doc/release_notes.rst`: what releases 1.0 and 1.1 hold, their figures and
+  what is open.
 - `runs/`: the table of runs (`runs/runs.csv`), the recorded sign-off figures
   (`runs/signoff.csv`) and a record of each run that decided something.
+- `views/`: the hand-off LEF, Liberty and SDC of the release, generated by
+  `make views`.
 
 ## Building and testing
 
@@ -121,15 +122,15 @@ synthesis and the flow to the legalized placement with its checks
 connections, the floorplan and scan check, which is also shown rejecting a
 crowded channel), `signoff run --early` on that placement, the four-state
 Icarus run (`make xcheck`) and the placed metrics (`make metrics`), each with
-its bad-input demonstration. It took 15 minutes on a clean checkout of commit 5522a88.
+its bad-input demonstration. It took 15 minutes 31 seconds on a clean checkout of commit 337b9d0.
 
 `make signoff` builds everything from a clean checkout to GDS and the
 hand-off views, runs `signoff run signoff/sga.toml`, and then the project's
 own checks on the final database (`make checks`: `xcheck`, `metrics`,
 `scan-sim` and `power`, then `make view-check`). `SIGNOFF_ARGS=--record`
-records the run in `runs/signoff.csv`. In runs r18 and r19 the flow took 1 hour 29 minutes from synthesis to the views on 8 threads, the sign-off command about 45 minutes and the own checks about 25 minutes. Runs repeat exactly at the
+records the run in `runs/signoff.csv`. In run r21 the flow took about 1 hour 55 minutes from the floorplan to the views on 8 threads (detailed routing alone 53 minutes, with other runs on the machine), and in run r22 the sign-off command took 25 minutes and the own checks about 25 minutes. A release refreshes `views/` between the flow and sign-off: `make final views`, `make views-update`, commit `views/`, then `make signoff` on that commit in the same build folder; no flow input changes, so nothing is rebuilt, and sign-off's `rebuilt` check compares the committed views with the built ones. Runs repeat exactly at the
 fixed 8 threads: the clean checkout of run r18 rebuilt the final netlist of
-run r15 bit for bit.
+run r15 bit for bit, and runs r20 and r21 placed the same netlist alike.
 
 The flow runs synthesis, floorplan, scan swap, power grid, placement, scan
 stitching, the clock tree (with the flow's own adjustments: registers off far
@@ -145,8 +146,8 @@ constraints `sga_{func,shift}_{SS,FF}.sdc`, and keeps `6_final.v`,
 
 Other targets: `make power` (standard-cell power at full, quarter and idle
 load, about 20 minutes), `make power-breakdown` (the same by unit and clock
-section), `make clock-report` (clock arrival by kind of sink and the SRAMs'
-lead), `make budget-paths`, `make congestion`, `make floorplan-image` and
+section), `make clock-report` (clock arrival and skew by kind of sink and
+the SRAMs' lead), `make views-update` and `make release-checksums`, `make budget-paths`, `make congestion`, `make floorplan-image` and
 `make layout-image`, and `make checks-bad`, which shows each own check
 failing on a bad input. `make eco` is the earlier ECO with new cells and
 detailed routing, which stops with DRT-1231 (run r10).

@@ -16,7 +16,9 @@ the pending list. The sign-off command ends SIGNOFF FAIL in run r22 on one check
 signed off: standard-cell power at quarter load is 41.1% of full load
 against at most 40%, and the mutant score of the sample redrawn on the
 changed RTL is 80% against 85%. ``signoff run --release`` on the same
-database RELEASE_RESULT.
+database ends SIGNOFF FAIL as well, with 27 checks passed, the record
+compared (21 of 21 figures) and ``clocks`` and ``mutants`` failed, since a
+release run allows no open item.
 
 Changes
 ~~~~~~~

@@ -3,9 +3,9 @@ Run r22: recorded sign-off of release 1.1
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in the clean checkout of run r21
 at commit 3c310bf, whose only change from the flow of run r21 is the
-committed ``views/``. No stage reran. The sign-off command took 25 minutes
-and the own checks about 35 minutes on 8 threads, with ``make power`` and
-``make clock-report`` running beside them. ``lock`` is not applicable in a
+committed ``views/``. No stage reran. The sign-off command took 23 minutes
+and the own checks 13 minutes on 8 threads, with ``make power`` and
+``make clock-report`` running beside the sign-off command. ``lock`` is not applicable in a
 checkout outside the project's folder.
 
 ::
@@ -34,6 +34,14 @@ saw it. An SLVT or ``BUFx12f`` swap of the buffer reaches only 71.4 and
 70.0 ps at SS, because the wire dominates. The register move of the tree
 stage moves a register only to a nearer leaf, and this is the west-most leaf
 of its source.
+
+A routed clock ECO was tried on a copy of run r21's ``5_vt_eco`` database:
+every leaf with a flop over 62 ps of clock slew at SS (only this one) moved
+to its flops' centre, legalised with 0.3 um of displacement, and the
+incremental global and detailed routing of its nets ended with no violation
+after 9 minutes. The session then stopped before it saved the database,
+because its script was edited while it ran, and the ECO was not repeated,
+put into the flow or signed off in this release.
 
 Figures
 -------
@@ -75,7 +83,17 @@ Release run
 -----------
 
 ``signoff run signoff/sga.toml --release`` on the same checkout and
-database: RELEASE_LINE
+database::
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   FAIL  mutants      1 of 2 items passed, 398 s
+   FAIL  clocks       14 of 16 items passed, 1512 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL sga (not signed off): 27 passed; failed: mutants, clocks; not applicable: lock, frozen, antenna, levels, faults
+
+A release run allows no open item, so the mutant score fails there too. The
+record check compared the 21 figures of ``runs/signoff.csv`` with the
+database and found them equal.
 
 What failed or went unchecked
 -----------------------------

@@ -128,7 +128,7 @@ its bad-input demonstration. It took 15 minutes 31 seconds on a clean checkout o
 hand-off views, runs `signoff run signoff/sga.toml`, and then the project's
 own checks on the final database (`make checks`: `xcheck`, `metrics`,
 `scan-sim` and `power`, then `make view-check`). `SIGNOFF_ARGS=--record`
-records the run in `runs/signoff.csv`. In run r21 the flow took about 1 hour 55 minutes from the floorplan to the views on 8 threads (detailed routing alone 53 minutes, with other runs on the machine), and in run r22 the sign-off command took 25 minutes and the own checks about 25 minutes. A release refreshes `views/` between the flow and sign-off: `make final views`, `make views-update`, commit `views/`, then `make signoff` on that commit in the same build folder; no flow input changes, so nothing is rebuilt, and sign-off's `rebuilt` check compares the committed views with the built ones. Runs repeat exactly at the
+records the run in `runs/signoff.csv`. In run r21 the flow took about 2 hours from the floorplan to the views on 8 threads (detailed routing alone 53 minutes, with other runs on the machine), and in run r22 the sign-off command took 23 minutes and the own checks 13 minutes. A release refreshes `views/` between the flow and sign-off: `make final views`, `make views-update`, commit `views/`, then `make signoff` on that commit in the same build folder; no flow input changes, so nothing is rebuilt, and sign-off's `rebuilt` check compares the committed views with the built ones. Runs repeat exactly at the
 fixed 8 threads: the clean checkout of run r18 rebuilt the final netlist of
 run r15 bit for bit, and runs r20 and r21 placed the same netlist alike.
 

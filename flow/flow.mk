@@ -205,10 +205,18 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb flow/extract.tcl
 
 $(eval $(call late_stage,5_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/route_eco.tcl,flow/route_eco.tcl))
 
-# The ECO's detailed routing stops with DRT-1231 (run r10), so finishing
-# starts from the routed database after threshold-voltage swaps, which need
+# The tree builder can leave a leaf buffer far from its flops (run r22): such
+# leaves move to their flops and are routed again, on the routed database,
+# and the stage writes the parasitics of its wires.
+$(eval $(call late_stage,5_clock_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/clock_eco.tcl flow/clock_slew.tcl flow/router_report.tcl,flow/clock_eco.tcl))
+
+$(BUILD)/5_clock_eco.spef: $(BUILD)/5_clock_eco.odb
+	@test -f $@
+
+# The timing ECO's detailed routing stopped with DRT-1231 (run r10), so
+# timing is mended on the final wires by threshold-voltage swaps, which need
 # no routing.
-$(eval $(call late_stage,5_vt_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/vt_eco.tcl,flow/vt_eco.tcl))
+$(eval $(call late_stage,5_vt_eco,$(BUILD)/5_clock_eco.odb $(BUILD)/5_clock_eco.spef flow/vt_eco.tcl,flow/vt_eco.tcl))
 $(eval $(call late_stage,6_final,$(BUILD)/5_vt_eco.odb flow/finish.tcl,flow/finish.tcl))
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb

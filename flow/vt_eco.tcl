@@ -1,10 +1,10 @@
 # Timing ECO on the routed sga by threshold-voltage swaps alone
 source flow/corners.tcl
-load_corners 5_route.odb
+load_corners 5_clock_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/sga_func.sdc
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $build/5_clock_eco.spef
 }
 report_corners 5_vt_eco_before
 

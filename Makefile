@@ -4,7 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place cts route eco final views signoff ci-flow check-shift check-floorplan check-floorplan-bad congestion budget-paths clock-report layout-image clean
+.PHONY: synth floorplan place cts route eco final views signoff ci-flow check-shift check-floorplan check-floorplan-bad clock-slew-bad congestion budget-paths clock-report layout-image clean
 
 synth: $(BUILD)/1_synth.v
 
@@ -84,6 +84,19 @@ check-floorplan-bad: $(BUILD)/$(CHECK_STAGE).odb
 	elif grep "^FAIL channels" $(BUILD)/logs/check_floorplan_bad.log; then \
 	  echo "check_floorplan rejected the crowded channel, as it must"; \
 	else tail -20 $(BUILD)/logs/check_floorplan_bad.log; echo "check_floorplan failed for another reason"; exit 1; fi
+
+# The routed clock ECO's slew check on the routed database before the ECO,
+# whose leaf clknet_4_7_0_clk_regs had 74.3 ps at SS in runs r21 and r23: it
+# must fail there. A build whose routed database has no leaf over the limit
+# gives no bad input, and the target fails.
+clock-slew-bad: $(BUILD)/5_route.odb $(BUILD)/5_route.spef
+	@mkdir -p $(BUILD)/logs
+	@if SLEW_DB=5_route.odb SLEW_SPEF=$(BUILD)/5_route.spef \
+	    $(RUN_OPENROAD) flow/check_clock_slew.tcl > $(BUILD)/logs/clock_slew_bad.log 2>&1; then \
+	  grep "^RESULT" $(BUILD)/logs/clock_slew_bad.log; echo "no leaf over the limit before the ECO: no bad input in this build"; exit 1; \
+	elif grep "leaf nets drive a flop with more than" $(BUILD)/logs/clock_slew_bad.log; then \
+	  grep "^RESULT" $(BUILD)/logs/clock_slew_bad.log; echo "the clock slew check rejected the routed database before the ECO, as it must"; \
+	else tail -20 $(BUILD)/logs/clock_slew_bad.log; echo "the clock slew check failed for another reason"; exit 1; fi
 
 # CI stops at the legalized placement, before setup repair.
 ci-flow: $(BUILD)/3_3_detail_place.odb check-shift check-floorplan check-floorplan-bad

@@ -778,7 +778,21 @@ The scan chains are then reordered by leaf (see Clocks, scan and test),
 since a hop between two flops of one leaf sees no skew and meets hold at FF
 without a buffer.
 
-The aims and what the routed database of run r21 gives (``make
+The tree stage judges clock slew on the placement estimate, which can miss a
+leaf that the builder placed far from its flops. In run r22 one leaf of the
+free registers stood up to 43 um from its 23 flops and gave 69.4 ps at TT
+against 60 ps, where the estimate had given 48.9 ps. A routed ECO,
+``5_clock_eco``, therefore follows detailed routing: on the extracted
+wires, every leaf that drives a flop with more than 62 ps of clock slew at
+SS (about 58 ps at TT) moves to its flops' centre, only that leaf is
+legalised, and its nets are routed again. The stage extracts its own wires
+and stops the flow if any leaf is still over the limit. In run r23 it moved
+that one leaf 26 um, from (34.3, 104.2) to (9.8, 113.1) um, and brought
+the worst flop to 54.2 ps at SS. The
+leaf's flops now see their clock about 10 ps earlier at FF, and the
+threshold-voltage ECO that follows mended the one hold path this shortened.
+
+The aims and what the routed database of run r23 gives (``make
 clock-report``, extracted parasitics, clock arrival at the clock pins in ps,
 with the mean over all 19,369 registers of ``clk`` as the reference):
 
@@ -791,19 +805,19 @@ with the mean over all 19,369 registers of ``clk`` as the reference):
      - FF: min, mean, max
    * - All registers
      - the reference for port budgets
-     - 472.9, 530.2, 626.1
-     - 263.5, 294.2, 341.2
+     - 472.9, 530.2, 625.1
+     - 263.5, 294.2, 335.9
    * - Gated registers (19,183)
      - levels balanced with the free registers
      - 472.9, 529.4, 601.2
      - 263.5, 293.9, 328.0
    * - Free registers (186)
      - as the gated registers
-     - 528.2, 603.7, 626.1
-     - 277.2, 322.1, 341.2
+     - 528.2, 604.4, 625.1
+     - 277.2, 321.9, 335.9
    * - Port registers (342)
      - within 35 ps of the mean at the tree, 58.8 ps in sign-off
-     - 485.3, 558.4, 579.6 (49.5 off the mean)
+     - 485.3, 558.5, 579.7 (49.5 off the mean)
      - 268.5, 306.1, 320.3 (26.1 off the mean)
    * - Group gates (6)
      - early by their subtree's depth
@@ -819,14 +833,14 @@ with the mean over all 19,369 registers of ``clk`` as the reference):
      - 51.2 to 62.0 ps before
    * - Table SRAM clock pins
      - 50 ps before their launching registers at FF
-     - 91.4 and 132.4 ps before
-     - 61.8 and 82.0 ps before
+     - 91.4 and 132.5 ps before
+     - 61.8 and 81.9 ps before
 
-Sign-off's skew over all registers, 153.2 ps at SS here (197.5 ps in run
-r19), is mostly intended or harmless. The SRAMs lead on purpose. The gated
+Sign-off's skew over all registers, 153.2 ps at SS in run r22 (197.5 ps in
+run r19), is mostly intended or harmless. The SRAMs lead on purpose. The gated
 registers span 128 ps at SS because the row groups' subtrees differ in
 depth and length, and paths between groups are few and short. The free
-registers end 74 ps later than the gated ones on average, which is not
+registers end 75 ps later than the gated ones on average, which is not
 intended: the builder matches the number of levels on both sides of a gate,
 and the gated side's levels are faster. The port registers sit 49.5 ps from
 the mean at worst, 9.3 ps inside sign-off's limit. The furthest of them are

@@ -136,8 +136,11 @@ The flow runs synthesis, floorplan, scan swap, power grid, placement, scan
 stitching, the clock tree (with the flow's own adjustments: registers off far
 tree nets, each SRAM clocked ahead of its inputs, port registers near the
 mean arrival, chains reordered by leaf), ring-domain and compute hold repair,
-global and detailed routing, extraction, a routed ECO by threshold-voltage
-swaps (`5_vt_eco`, which also recovers leakage), and finishing. Each stage
+global and detailed routing, extraction, a routed clock ECO that moves any
+leaf buffer whose flops see more than 62 ps of clock slew at SS to its flops
+and routes its nets again (`5_clock_eco`, which stops the flow if a leaf is
+still over), a routed ECO by threshold-voltage swaps on the ECO's parasitics
+(`5_vt_eco`, which also recovers leakage and mends hold), and finishing. Each stage
 saves its database and reruns only when the content of its inputs changes.
 `make views` writes `sga.lef` (M1 to M8 obstructed, M7 open over the bus
 stripes, supply pins on M9), `sga_SS.lib` and `sga_FF.lib`, the stand-alone
@@ -148,8 +151,9 @@ Other targets: `make power` (standard-cell power at full, quarter and idle
 load, about 20 minutes), `make power-breakdown` (the same by unit and clock
 section), `make clock-report` (clock arrival and skew by kind of sink and
 the SRAMs' lead), `make views-update` and `make release-checksums`, `make budget-paths`, `make congestion`, `make floorplan-image` and
-`make layout-image`, and `make checks-bad`, which shows each own check
-failing on a bad input. `make eco` is the earlier ECO with new cells and
+`make layout-image`, `make checks-bad`, which shows each own check
+failing on a bad input, and `make clock-slew-bad`, which shows the clock
+ECO's slew check failing on the routed database before the ECO. `make eco` is the earlier ECO with new cells and
 detailed routing, which stops with DRT-1231 (run r10).
 
 The project needs these installed tools: the `signoff` command (the project's

@@ -9,11 +9,12 @@ edge. Power comes in from the top on M9, and a third of the M7 tracks is left
 free for the chip's buses. The ports and their rules are in the interface
 document, and the units behind them in the specification.
 
-Every figure below names the run that made it. Release 1.1 is made from
-the final database of run r21, built in a clean checkout, and its recorded
-sign-off is run r22 (commit 3c310bf). The floorplan keeps RTL freeze's
-outline, and the pins of run r21's ``sga.lef`` have exactly the same boxes as
-those of release 1.0, so the pin tables below still hold. The project's own
+Every figure below names the run that made it. Release 1.1 (commit
+56c6d64) is made from the final database of run r23, which took the clean
+checkout build of run r21 and added the routed clock ECO, and its recorded
+sign-off is run r24. The floorplan keeps RTL freeze's outline, and the pins
+of run r21's ``sga.lef`` have exactly the same boxes as those of release
+1.0, so the pin tables below still hold; the clock ECO moved no pin. The project's own
 checks ran on the same database.
 
 Outline and pins
@@ -99,7 +100,7 @@ y = 2.151 um to 170.649 um at a pitch of 21.6 um. ``VSS`` straps start at
 x = 4.56 um and ``VDD`` straps at x = 7.76 um (left edges, run r15, the same
 as in run r12, and not rebuilt since).
 
-Static IR drop was measured in sign-off run r22 with every strap as an ideal
+Static IR drop was measured in sign-off run r24 with every strap as an ideal
 source and the sustained workload's activity at TT. Sign-off counts each
 SRAM at its Liberty power plus the specification's 4 mW (see Power), so the
 drop is taken at 85.3 mW in all. Run r19 of release 1.0 gave the same two
@@ -154,7 +155,7 @@ so neither is free for the chip.
 Clocks and port budgets
 -----------------------
 
-.. list-table:: Clocks (latency at the clock pins, final database of run r21)
+.. list-table:: Clocks (latency at the clock pins, final database of run r23)
    :header-rows: 1
 
    * - Clock
@@ -168,8 +169,8 @@ Clocks and port budgets
      - 1.176 ns functional, 10 ns in scan shift
      - 530.2 ps
      - 294.2 ps
-     - 373.3 to 666.7 ps
-     - 207.1 to 362.9 ps
+     - 373.3 to 664.9 ps
+     - 207.1 to 356.9 ps
      - 19.0 fF
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
@@ -181,11 +182,11 @@ Clocks and port budgets
 
 The mean latency of ``clk`` is the mean over all 19,369 registers of
 ``make clock-report``, and that of ``ring_clk`` the finishing stage's
-``RESULT`` line. The finishing stage and sign-off run r22 give the same
+``RESULT`` line. The finishing stage and sign-off run r24 give the same
 means. The ranges are the rising-edge figures of ``report_clock_latency`` in
 the finishing stage's clock report. The earliest ``clk`` pins are the SRAMs',
 which lead on purpose, and the latest is a register of the node sequencer
-(``u_array.u_seq.pending_write[0]_reg``).
+(``u_array.u_seq.age[1][2]_reg`` at SS).
 The pin capacitance is that of the SS timing model. The block was closed with
 35 ps of setup and 8 ps of hold uncertainty on ``clk`` and 300 ps on
 ``ring_clk``.
@@ -224,10 +225,10 @@ block's side was timed with a ``BUFx2_ASAP7_75t_R`` driving each input and
 
 The chip should balance its own registers on these ports to the block's mean
 latency, since the block's port registers are held within 58.8 ps of that
-mean (5% of the period). In sign-off run r22 all 342 port registers of
+mean (5% of the period). In sign-off run r24 all 342 port registers of
 ``clk`` are within it, with 49.5 ps at SS, 34.3 ps at TT and 26.1 ps at FF.
 The worst at SS is a job entry bit behind its bank gate
-(``u_job_queue.entry0[28]_reg``, 579.6 ps against the mean of 530.2 ps),
+(``u_job_queue.entry0[28]_reg``, 579.7 ps against the mean of 530.2 ps),
 so the margin is 9.3 ps (2.1 ps in release 1.0). The clock tree stage aims
 at the same 342 registers as sign-off, the scan chains' end flops and the
 reset synchronisers' flops among them. The reset pins are
@@ -332,7 +333,7 @@ is an SDFH scan flop except the ten synchroniser stages.
      - as shifted in
 
 SDFH has only an inverting output, so a chain of odd length returns its
-pattern inverted. ``make scan-sim`` on the final database of run r21 shifted
+pattern inverted. ``make scan-sim`` on the final database of run r23 shifted
 100 bits through every chain (19,433 flops) with no mismatch. The clock
 tree stage reorders each chain by leaf buffer, but every chain keeps its
 flops.
@@ -345,13 +346,13 @@ Power
 -----
 
 Standard-cell power comes from the bench's three runs on the final netlist
-of run r21, with zero-delay activity over each run's measurement window read
+of run r23, with zero-delay activity over each run's measurement window read
 into OpenROAD at TT, on the SPEF of the routed database (``make power`` in
-the own checks of run r22). The figures include the wire capacitance, which
+the own checks of run r24; run r21's database gave the same figures). The figures include the wire capacitance, which
 runs r11 and r14 left out. The SRAM figures rest on typical-only views and are estimates, and
 glitch power is left out, because the simulation has no delays.
 
-.. list-table:: Power at TT, run r21
+.. list-table:: Power at TT, run r23
    :header-rows: 1
 
    * - Load
@@ -379,7 +380,7 @@ glitch power is left out, because the simulation has no delays.
      - 6.71 mW
      - 5.3%
 
-Sign-off's own power run of ``workload`` in run r22 gives 85.34 mW. It reads
+Sign-off's own power run of ``workload`` in run r24 gives 85.34 mW. It reads
 the same measurement window of the bench (637.98 to 3055.84 ns), but runs
 its own simulation and extraction, and it adds the specification's 4 mW to
 the Liberty figure of each of the eight SRAMs, as its ``macro_mw`` setting
@@ -449,13 +450,13 @@ over with its reason.
 ``make view-check`` reads the views back together: the LEF against the
 netlist (pins, directions, supply pins, layers and obstructions), each
 Liberty model in OpenSTA (ports, arcs and clocks) and each SDC against the
-netlist. In run r22 every item passed. The LEF, the two Liberty models and
+netlist. In run r24 every item passed. The LEF, the two Liberty models and
 the four SDC files of the release are also kept in ``views/``, and sign-off's
-``rebuilt`` check compares them with those built (7 of 7 in run r22).
+``rebuilt`` check compares them with those built (7 of 7 in run r24).
 
 There is no TT model and no model of the scan shift mode. In the sessions
-that wrote the views of run r21, the SS view met setup with 23.6 ps and hold
-with 14.6 ps, and the FF view met setup with 304.2 ps and hold with 5.6 ps,
+that wrote the views of run r23, the SS view met setup with 23.6 ps and hold
+with 14.6 ps, and the FF view met setup with 304.2 ps and hold with 2.9 ps,
 the same figures as sign-off. Release 1.0's FF session had reported -1.0 ps
 of hold: it held the ports' driving cells back while the model was written,
 as it still does, and reported its slack from that session, in which every
@@ -495,7 +496,7 @@ Known limits
        power are estimates.
      - The kit's SRAM macros have abstracts and typical-only Liberty views.
    * - DRC was judged on 87 of the 432 windows, and LVS traced metal and
-       vias only (run r22).
+       vias only (run r24).
      - Sign-off runs the DRC deck on a sample of windows, and the kit has no
        LVS deck. A further 38,518 markers in 14 rules that stock blocks also
        break were not judged.
@@ -503,15 +504,15 @@ Known limits
 Sign-off status
 ---------------
 
-The block is not signed off. Sign-off run r22 of the final database ended
-SIGNOFF FAIL on one check: clock slew at TT is 69.4 ps against 60 ps on 17
-of the 19,443 clock pins, all flops of one leaf of the free registers' tree
-in the west periphery, whose buffer stands up to 43 um from them. The
-mutant score is open on the pending list, and 26 checks passed. Setup slack
-is 23.6 ps at SS in ``func`` (930.0 ps in ``shift``) and hold slack 5.6 ps at
-FF in both modes. Data slew at SS is 317.3 ps against 320 ps, and DRC, LVS
-and routing are clean. ``lock`` is not applicable in the clean checkout,
-which was made outside the folder that holds the locked limits.
+The block is not signed off. Sign-off run r24 of the final database ended
+SIGNOFF OPEN: 27 checks passed and the mutant score is open on the pending
+list. Setup slack is 23.6 ps at SS in ``func`` (930.0 ps in ``shift``) and
+hold slack 2.9 ps at FF in both modes. Clock slew at TT is 47.3 ps, and the
+leaf that had 69.4 ps in run r22 was moved to its flops by the routed clock
+ECO. Data slew at SS is 317.3 ps against 320 ps, and DRC, LVS and routing are
+clean. ``lock`` is not applicable in that checkout, which was made outside
+the folder that holds the locked limits; ``signoff run --only lock`` passes
+in the project's own folder.
 
 Of the project's own checks on the same database, ``xcheck``, ``metrics``
 (99.0% of the flops behind clock gates, 0.22% SLVT cells), ``scan-sim`` and
@@ -529,19 +530,15 @@ idle ratio is met at 5.3%. These items stay open in ``signoff/pending``:
      - at most 40% of full load
      - 41.1% (8.49 of 20.66 mW), after 55.4%, 45.8% and 45.1% in runs r11,
        r14 and r17
-     - r21
-   * - Clock slew at TT
-     - at most 60 ps
-     - 69.4 ps on 17 pins of one leaf
-     - r22
+     - r21, r24
    * - Mutants caught
      - at least 85%
      - 80%, 24 of 30 on the sample redrawn for the changed RTL
-     - r22
+     - r22, r24
    * - Cells as placed
      - about 53,000
      - 146,877 (2.8 times)
-     - r21
+     - r21, r23
 
 Release 1.0 (commit de344ab, run r19) ended SIGNOFF PASS with clock slew at
 49.0 ps, and its own power check failed on the quarter ratio at 45.1%.

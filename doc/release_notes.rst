@@ -9,16 +9,25 @@ commit whose files built its figures. The repository holds no tags.
 Release 1.1
 -----------
 
-Release 1.1 is commit 3c310bf, made from the database of run r21, which
-``make signoff SIGNOFF_ARGS=--record`` built in a clean checkout and signed
-off as run r22. The commits after it change only documents, run records and
-the pending list. The sign-off command ends SIGNOFF FAIL in run r22 on one check, clock slew at TT, with the mutant score open on the pending list, and the block is not
-signed off: standard-cell power at quarter load is 41.1% of full load
-against at most 40%, and the mutant score of the sample redrawn on the
-changed RTL is 80% against 85%. ``signoff run --release`` on the same
-database ends SIGNOFF FAIL as well, with 27 checks passed, the record
-compared (21 of 21 figures) and ``clocks`` and ``mutants`` failed, since a
-release run allows no open item.
+Release 1.1 is commit 56c6d64, made from the database of run r23 and signed
+off as run r24, in which ``make signoff SIGNOFF_ARGS=--record`` ran in the
+checkout of run r23. Run r23 took the build of run r21, which a clean
+checkout had built from synthesis, and ran the routed clock ECO, the
+threshold-voltage ECO, finishing and the views with the flow of commit
+1771f4a; no stage before the clock ECO reran. The commits after 56c6d64
+change only documents, run records and the floorplan picture.
+
+The sign-off command ends SIGNOFF OPEN in run r24: 27 checks pass and the
+mutant score is open on the pending list. The block is not signed off:
+standard-cell power at quarter load is 41.1% of full load against at most
+40%, and the mutant score of the sample redrawn on the changed RTL is 80%
+against 85%. ``signoff run --release`` on the same database ends SIGNOFF
+FAIL on ``mutants`` alone (see the record of run r24), since a release run
+allows no open item.
+
+The first candidate for release 1.1, commit 3c310bf (run r21, signed off as
+run r22), failed clock slew at TT: 69.4 ps against 60 ps on the 23 flops of
+one leaf whose buffer the tree builder had placed up to 43 um from them.
 
 Changes
 ~~~~~~~
@@ -40,6 +49,11 @@ the same, cycle by cycle, as in release 1.0.
   lead with its wire.
 * The floorplan keeps RTL freeze's outline, which the larger netlist would
   otherwise have grown past the die goal.
+* A routed clock ECO after detailed routing moves any leaf buffer whose
+  flops see more than 62 ps of clock slew at SS to its flops' centre and
+  routes its nets again, and stops the flow if a leaf is still over. The
+  threshold-voltage ECO now follows it on its parasitics, and mended the
+  one hold path that the earlier clock made short.
 * The FF timing view's session reports slack with the constraints read
   whole, the hand-off LEF, Liberty and SDC are kept in ``views/`` and
   compared by sign-off, and the detail-route stage reports the router's
@@ -56,7 +70,7 @@ Figures that rest on the typical-only SRAM views are estimates.
    * - Figure
      - Target
      - Release 1.0, run r19
-     - Release 1.1, runs r21 and r22
+     - Release 1.1, runs r23 and r24
    * - Setup at SS, ``func``, 1.176 ns
      - slack at least 0
      - +16.4 ps
@@ -64,11 +78,11 @@ Figures that rest on the typical-only SRAM views are estimates.
    * - Hold at FF, both modes
      - slack at least 0
      - +1.2 ps
-     - +5.6 ps
+     - +2.9 ps
    * - Clock slew at TT
      - at most 60 ps
      - 49.0 ps
-     - 69.4 ps on 17 of 19,443 pins (missed)
+     - 47.3 ps, 0 of 19,443 pins over (69.4 ps in run r22)
    * - Port register skew of ``clk`` at SS
      - within 58.8 ps of the mean
      - 56.7 ps
@@ -137,7 +151,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 Open items
 ~~~~~~~~~~
 
-The four items below are rows of ``signoff/pending``.
+The three items below are rows of ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -146,25 +160,19 @@ The four items below are rows of ``signoff/pending``.
      - Figure
      - Cause
    * - Quarter-load standard-cell power
-     - 41.1% of full load against at most 40% (run r21), after 55.4%,
+     - 41.1% of full load against at most 40% (runs r21 and r23), after 55.4%,
        45.8% and 45.1% in runs r11, r14 and r17
      - Groups 0 and 1 do the same work at quarter load as at full load
        (34.4% of full load on their own), and the sequencer, the clock trunk
        and the result path still take about 1.7 mW at the full job rate (the
        specification's Power section).
-   * - Clock slew at TT
-     - 69.4 ps against at most 60 ps on 17 of 19,443 clock pins (run r22)
-     - All 17 are flops of one leaf of the free registers' tree, whose
-       ``BUFx12`` the tree builder placed up to 43 um from its 23 flops. The
-       tree stage must move or split such a leaf, and the back end be rebuilt
-       from the tree. Release 1.0 had 49.0 ps.
    * - Mutants caught
-     - 24 of 30 (80%) against at least 85% (run r22)
+     - 24 of 30 (80%) against at least 85% (runs r22 and r24)
      - The changed RTL redrew the sample. The survivors need runs that the
        testbench, held as in release 1.0, does not have, among them a reset
        while a result crosses a row group on its new result clock.
    * - Cells as placed
-     - 146,877 against about 53,000, 2.8 times (run r21)
+     - 146,877 against about 53,000, 2.8 times (runs r21 and r23)
      - Synthesis alone gives 131,956 cells at 24 rows, most of them in the
        rows and merge slices (see the specification's Cell count).
 
@@ -172,18 +180,25 @@ Views and checksums
 ~~~~~~~~~~~~~~~~~~~
 
 ``views/`` holds the LEF, the SS and FF Liberty and the four stand-alone SDC
-files of run r21, generated by ``make views`` and compared with each
-rebuild by sign-off's ``rebuilt`` check (7 of 7 in run r22). The layout,
+files of run r23, generated by ``make views`` and compared with each
+rebuild by sign-off's ``rebuilt`` check (7 of 7 in run r24). The layout,
 netlist and parasitics are not kept in the repository. Their SHA-256 in run
-r21 (``make release-checksums``):
+r23 (``make release-checksums``):
 
 ================  ================================================================
 File              SHA-256
 ================  ================================================================
-``6_final.gds``   cdfd78f6e69e096afdf1fd8ae4b0079369360e76570d6987ba8032ec446ee5c2
-``6_final.v``     47f928eb9a7b665468fa51b8cc1a74ad6a85f7a10b03a43f16f3267e09a3282b
-``6_final.spef``  cd20b5b1217a8d28dae41eb175d97fa7e9ddd1855b3ed6f73b79e770382b3ab4
+``6_final.gds``   f47479e5b6fa277eb195e067c14264c1895d2eeaf985db73be306464ebc9b513
+``6_final.v``     8128fde3504d07bc2169935a9388ed922f002f0dd30487656a9d2aa06ddd5248
+``6_final.spef``  351608d76078df7ccb70d6cc16781c359009bbbb981ff93d5e7bb1ab64058cbe
 ================  ================================================================
+
+Commit 3c310bf's files of run r21 had these SHA-256: ``6_final.gds``
+cdfd78f6e69e096afdf1fd8ae4b0079369360e76570d6987ba8032ec446ee5c2,
+``6_final.v``
+47f928eb9a7b665468fa51b8cc1a74ad6a85f7a10b03a43f16f3267e09a3282b,
+``6_final.spef``
+cd20b5b1217a8d28dae41eb175d97fa7e9ddd1855b3ed6f73b79e770382b3ab4.
 
 
 Release 1.0

@@ -836,8 +836,8 @@ with the mean over all 19,369 registers of ``clk`` as the reference):
      - 91.4 and 132.5 ps before
      - 61.8 and 81.9 ps before
 
-Sign-off's skew over all registers, 153.2 ps at SS in run r22 (197.5 ps in
-run r19), is mostly intended or harmless. The SRAMs lead on purpose. The gated
+Sign-off's skew over all registers, 152.2 ps at SS in run r24 (153.2 ps in
+run r22 and 197.5 ps in run r19), is mostly intended or harmless. The SRAMs lead on purpose. The gated
 registers span 128 ps at SS because the row groups' subtrees differ in
 depth and length, and paths between groups are few and short. The free
 registers end 75 ps later than the gated ones on average, which is not
@@ -957,7 +957,8 @@ shallow subtrees drew more of the builder's delay chains onto it (42.3%).
 With the chains built from ``BUFx2`` stages, run r21 brought the trunk to
 0.73 mW and the quarter load to 41.1% of full load, against 40.7% in the
 budget. Idle fell to 5.3%. The quarter-load target is still missed, by
-1.1 points, after four attempts, and stays open.
+1.1 points, after four attempts, and stays open. Run r23's database, after
+the routed clock ECO, gives the same totals (20.66, 8.49 and 1.10 mW).
 
 The SRAMs' own figure (typical-only views, an estimate) fell from 18.04 to
 14.63 mW at quarter load, because the column stores of groups 2 to 5 no

@@ -12,10 +12,10 @@ r07,24,5_1_global_route,131247,n/a,236.628 x 169.020,n/a,0.1,0.0,10.0,0,30866 af
 r08,24,6_final (flow timing; extracted SPEF),131247,20462,236.628 x 169.020,59.3,36.1,0.0,-3.1,0,0 (router),18.0,r08_detailed_route.rst
 r09,24,full sign-off of r08 (FAIL: slack hold FF -3.1 ps; clock slew; 3 data slews),131239,20462,236.628 x 169.020,59.3,36.7,0.0,-3.1,0,0,18.0,r09_first_signoff.rst
 r10,24,5_eco on the r08 database (stopped: DRT-1231 in four attempts),131239,n/a,236.628 x 169.020,n/a,25.1 (before repair),0.0,-3.1 (before repair),n/a,stopped,n/a,r10_routed_eco.rst
-r11,24,power check on the r08 database (idle 34.5%, quarter 55.4% of full),131239,20462,236.628 x 169.020,59.3,n/a,n/a,n/a,n/a,n/a,18.0,r11_power.rst
+r11,24,power check on the r08 database (idle 34.5%; quarter 55.4% of full),131239,20462,236.628 x 169.020,59.3,n/a,n/a,n/a,n/a,n/a,18.0,r11_power.rst
 r12,24,6_final (row-group gating; 5_vt_eco; extracted SPEF),129656,21481,235.332 x 168.480,62.4,18.5,0.0,7.3,0,0 (router),17.0,r12_group_gating.rst
 r13,24,full sign-off of r12 with --record (FAIL: clock slew TT; port skew SS; three stale pending rows),129648,21481,235.332 x 168.480,62.4,18.5,0.0,7.3,0,0,17.0,r13_recorded_signoff.rst
-r14,24,power check on the r12 database (idle 7.3%, quarter 45.8% of full),129648,21481,235.332 x 168.480,62.4,n/a,n/a,n/a,n/a,n/a,17.0,r14_power.rst
+r14,24,power check on the r12 database (idle 7.3%; quarter 45.8% of full),129648,21481,235.332 x 168.480,62.4,n/a,n/a,n/a,n/a,n/a,17.0,r14_power.rst
 r13b,24,full sign-off of r12 with the updated pending list (OPEN: clocks),129648,21481,235.332 x 168.480,62.4,18.5,0.0,7.3,0,0,17.0,r13_recorded_signoff.rst
 r15,24,6_final (clock tree rebuilt: far and port registers moved; SRAM clock lead; chains by leaf; hold margin 14 ps; leakage recovery),129648,19651,235.332 x 168.480,57.8,15.6,0.0,2.2,0,0 (router),0.3,r15_clock_tree_hold.rst
 r16,24,full sign-off of r15 without --record (FAIL: port skew SS on the reset synchroniser; stale slew row; record),129648,19651,235.332 x 168.480,57.8,15.6,0.0,2.2,0,0,0.3,r15_clock_tree_hold.rst
@@ -25,3 +25,5 @@ r19,24,make signoff --record in that checkout at de344ab (rebuilt from the clock
 r20,24,clean checkout of dc73fee: RTL power cuts with the release 1.0 tree; make power 42.3% quarter / 7.0% idle (not signed off; die 42009 um2 over its goal; hold at FF -8.3 ps on the node table SRAM),131956,20061,237.276 x 169.560,57.5,16.3,0.0,-8.3,0,0 (router),n/a,r20_power_cuts.rst
 r21,24,clean checkout (cae0344 to 337b9d0): synthesis to views with the new tree stage and RTL freeze's outline; make power 41.1% quarter / 5.3% idle,131956,19904,235.332 x 168.480,58.4,23.6,0.0,5.6,0,0 (router),0.22,r21_release_build.rst
 r22,24,make signoff --record in that checkout at 3c310bf (no stage rerun; SIGNOFF FAIL on clock slew 69.4 ps at TT; mutants open at 80%; own power check fails at 41.1%),131956,19904,235.332 x 168.480,58.4,23.6,0.0,5.6,0,0,0.22,r22_recorded_signoff.rst
+r23,24,checkout of f1f1760 with run r21's build: routed clock ECO (one leaf moved; 74.3 to 54.2 ps of flop clock slew at SS) then the threshold-voltage ECO on its parasitics (one hold swap); make power 41.1% quarter / 5.3% idle,131956,19904,235.332 x 168.480,58.4,23.6,0.0,2.9,0,0 (router),0.22,r23_clock_eco.rst
+r24,24,make signoff --record in that checkout at 56c6d64 (no stage rerun; SIGNOFF OPEN with 27 passed and mutants open at 80%; clock slew 47.3 ps at TT; own power check fails at 41.1%),131956,19904,235.332 x 168.480,58.4,23.6,0.0,2.9,0,0,0.22,r24_recorded_signoff.rst

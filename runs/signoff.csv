@@ -10,11 +10,11 @@ sga,core_area_um2,39648.7
 sga,die_area_um2,41411.9
 sga,excepted_endpoints,92
 sga,exceptions,10
-sga,hold_slack_ns,0.005609
+sga,hold_slack_ns,0.002904
 sga,max_delays_ns,1.176
 sga,period_ns,1.176
-sga,power_mw,85.3362
+sga,power_mw,85.3366
 sga,setup_slack_ns,0.023622
 sga,synth_cells,131948
 sga,timed_endpoints,80338
-sga,wire_length_um,806144
+sga,wire_length_um,806172

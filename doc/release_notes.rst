@@ -25,6 +25,11 @@ against 85%. ``signoff run --release`` on the same database ends SIGNOFF
 FAIL on ``mutants`` alone (see the record of run r24), since a release run
 allows no open item.
 
+One ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit
+56c6d64, with an empty build folder, rebuilt the block from synthesis and
+ended SIGNOFF OPEN in the same way (run r25). Its databases, final netlist,
+views and recorded figures equal those of runs r23 and r24.
+
 The first candidate for release 1.1, commit 3c310bf (run r21, signed off as
 run r22), failed clock slew at TT: 69.4 ps against 60 ps on the 23 flops of
 one leaf whose buffer the tree builder had placed up to 43 um from them.
@@ -192,6 +197,11 @@ File              SHA-256
 ``6_final.v``     8128fde3504d07bc2169935a9388ed922f002f0dd30487656a9d2aa06ddd5248
 ``6_final.spef``  351608d76078df7ccb70d6cc16781c359009bbbb981ff93d5e7bb1ab64058cbe
 ================  ================================================================
+
+The GDS and the SPEF carry the date they were written, so a rebuild gives
+other SHA-256 for them: run r25's GDS is identical to run r23's by KLayout's
+``LayoutDiff``, and its SPEF equal line for line without the ``*DATE``
+line, while its final netlist has the SHA-256 above.
 
 Commit 3c310bf's files of run r21 had these SHA-256: ``6_final.gds``
 cdfd78f6e69e096afdf1fd8ae4b0079369360e76570d6987ba8032ec446ee5c2,

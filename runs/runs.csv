@@ -27,3 +27,4 @@ r21,24,clean checkout (cae0344 to 337b9d0): synthesis to views with the new tree
 r22,24,make signoff --record in that checkout at 3c310bf (no stage rerun; SIGNOFF FAIL on clock slew 69.4 ps at TT; mutants open at 80%; own power check fails at 41.1%),131956,19904,235.332 x 168.480,58.4,23.6,0.0,5.6,0,0,0.22,r22_recorded_signoff.rst
 r23,24,checkout of f1f1760 with run r21's build: routed clock ECO (one leaf moved; 74.3 to 54.2 ps of flop clock slew at SS) then the threshold-voltage ECO on its parasitics (one hold swap); make power 41.1% quarter / 5.3% idle,131956,19904,235.332 x 168.480,58.4,23.6,0.0,2.9,0,0 (router),0.22,r23_clock_eco.rst
 r24,24,make signoff --record in that checkout at 56c6d64 (no stage rerun; SIGNOFF OPEN with 27 passed and mutants open at 80%; clock slew 47.3 ps at TT; own power check fails at 41.1%),131956,19904,235.332 x 168.480,58.4,23.6,0.0,2.9,0,0,0.22,r24_recorded_signoff.rst
+r25,24,clean checkout of 56c6d64: make signoff --record from synthesis (databases and netlist identical to runs r21 and r23; SIGNOFF OPEN with 27 passed and mutants open; own power check fails at 41.1%),131956,19904,235.332 x 168.480,58.4,23.6,0.0,2.9,0,0,0.22,r25_clean_signoff.rst

@@ -19,7 +19,10 @@ off as run r24 (`make signoff SIGNOFF_ARGS=--record`, recorded in
 checkout had built from synthesis, and ran the new routed clock ECO, the
 threshold-voltage ECO, finishing and the views. The sign-off command ends
 SIGNOFF OPEN: 27 checks pass and the mutant score is open on the pending
-list. The block is **not signed off**. Standard-cell power at quarter load
+list. One `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+commit 56c6d64 then rebuilt the block from synthesis and ended the same way,
+with the same databases, netlist, views and recorded figures (run r25,
+2 hours 49 minutes). The block is **not signed off**. Standard-cell power at quarter load
 is 41.1% of full load against at most 40%, after a fourth attempt that
 changed the RTL, and the mutant score of the redrawn sample is 80% against
 85%, since the testbench is held as in release 1.0 and has no runs for the

@@ -136,7 +136,7 @@ synthesis and the flow to the legalized placement with its checks
 connections, the floorplan and scan check, which is also shown rejecting a
 crowded channel), `signoff run --early` on that placement, the four-state
 Icarus run (`make xcheck`) and the placed metrics (`make metrics`), each with
-its bad-input demonstration. It took 13 minutes 9 seconds on a clean checkout of commit 7c43473, with an empty HOME and a flow run on the same machine.
+its bad-input demonstration. It took 13 minutes 1 second on a clean checkout of commit f65d161, with an empty HOME.
 
 `make signoff` builds everything from a clean checkout to GDS and the
 hand-off views, runs `signoff run signoff/sga.toml`, and then the project's

@@ -22,6 +22,9 @@
     "rtl/sga.sv"
   ],
   "inc": [],
+  "defines": [
+    "SGA_ROWS=24"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -55,6 +58,9 @@
     ],
     "inc": [
       "tb"
+    ],
+    "defines": [
+      "SGA_ROWS=24"
     ],
     "data": [],
     "seconds": 12,

@@ -126,20 +126,40 @@ bases each (8,192 bases). Base address *a* is in word *a* / 32, bits
    * - 12:0
      - address of the node's first base; its bases are consecutive and wrap
        modulo 8,192
-   * - 25:13
-     - length in bases
-   * - 28:26
+   * - 24:13
+     - length in bases, 1 to 4,095
+   * - 27:25
      - predecessor count, 0 to 4
-   * - 36:29, 44:37, 52:45, 60:53
-     - predecessors 0 to 3, node indices; those beyond the count are ignored
-   * - 63:61
+   * - 34:28, 41:35, 48:42, 55:49
+     - predecessors 0 to 3, by their slots; those beyond the count are
+       ignored
+   * - 62:56
+     - the node's own slot, 0 to 127
+   * - 63
      - reserved, ignored
 
-Each listed predecessor *p* of node *n* must lie before it and at most 127
-nodes back (*p* < *n* and *n* - *p* <= 127). A predecessor before the job's
-first node lies outside the job and is ignored. A node with no predecessor
-inside the job starts from the virtual left column. The graph builder splits
-any node with more than four predecessors.
+The graph builder gives each node a slot and names each predecessor by the
+predecessor's slot. Walking the window in index order, a node takes a slot
+that no live node holds. A node is live from its end until the last node of
+the window that lists it has ended, so a node may take the slot of a
+predecessor whose last lister it is. A node that no node lists is live
+only at its own end. A window in which more than 128 nodes would be live at
+once must be split, and a job whose own range would need more than 128 cannot
+be sent. The rules hold for the node table as it stands after each load, so
+a partial load that lets a node live longer must also give new slots to the
+nodes that took its slot meanwhile. A predecessor must lie before its node, at any distance. The graph
+builder also splits any node with more than four predecessors or more than
+4,095 bases, both exactly, since a chain of one-predecessor nodes aligns as
+one node.
+
+The block takes predecessor slot *s* of node *n* to be the most recent node
+before *n* in the job whose own slot is *s*. If the job has no such node, the
+predecessor lies before the job's first node and is ignored. A node with no
+predecessor inside the job starts from the virtual left column. The block
+cannot check the slots. A window that breaks these rules is aligned by this
+resolution all the same, so it changes only the score, node and offset of
+the jobs that meet the fault, never their error codes or the order and
+number of results.
 
 Graph-load beat
 ---------------
@@ -209,16 +229,17 @@ leave in job order, exactly one for each job. ``result_data`` is held while
    * - 4
      - a node with more than four predecessors
    * - 5
-     - a predecessor not before its node, or more than 127 nodes back
+     - not used from release 1.2 (release 1.1: a predecessor not before its
+       node, or more than 127 nodes back)
    * - 6
      - no valid window when the job starts
 
 The job is checked as its nodes are read. A job with code 1, 2 or 6 issues no
-bases. With code 3, 4 or 5 it stops issuing at the bad node. Either way it
+bases. With code 3 or 4 it stops issuing at the bad node. Either way it
 returns its result in its own place with the score, node and offset fields at
 zero. Codes 1, 2 and 6 are checked in that order when the job starts, so a job
-with one of them reads no node. Codes 3, 4 and 5 are checked in that order at
-each node, and the first bad node decides.
+with one of them reads no node. Codes 3 and 4 are checked in that order at each
+node, and the first bad node decides.
 
 Configuration ring
 ------------------

@@ -338,6 +338,100 @@ The mapper sizes every path to the period, so these figures move by about
 150 ps between mapping runs. They are estimates, and wires of the placed
 slice come on top.
 
+Column slots
+~~~~~~~~~~~~
+
+Release 1.1 wrote a node's last column to slot ``node mod 128``, so a
+predecessor could lie at most 127 nodes back. A long bubble in a pangenome
+graph breaks that: a branch of 200 short nodes beside one reference node
+joins the reference node to a node 201 places later, while at most three
+nodes are live at any time. From release 1.2 the graph builder gives every
+node a slot in its node-table word and names each predecessor by its slot,
+so the column stores hold the last column of any 128 live nodes, at any
+distance.
+
+Liveness is counted in node order over the window. A node is live from its
+end until the last node of the window that lists it as a predecessor has
+ended. A node that no node lists is live only at its own end, while its
+column is written. At a node's end the node
+becomes live and the predecessors whose last lister it is stop being live,
+at the same moment, so the node may take one of their slots. The graph
+builder walks the window in index order and gives each node a slot that no
+live node holds (the lowest such slot, for example). A window in which more
+than 128 nodes would be live at some node's end cannot be written and must
+be split by the builder. Because a job's nodes are a range of the window,
+the count over the window bounds the count of every job on it, and every
+job on a window that could be written is aligned exactly. The rules hold
+for the node table as it stands after each load, so a partial load that
+lets a node live longer must also move the nodes that took its slot in the
+meantime.
+
+The block resolves a predecessor slot *s* of node *n* to the most recent
+node before *n*, inside the job, whose own slot is *s*. If no node of the job
+before *n* has slot *s*, the predecessor lies before the job's first node and
+is ignored, as in release 1.1. For a correct window the most recent holder
+of *s* is the listed predecessor, since no node takes a slot while its holder
+is live. The block cannot check that. A window that breaks the rules is
+still aligned by this resolution, exactly as the model resolves it, with
+one result for each job in order, so a wrong slot changes only the score,
+node and offset of the jobs that meet it.
+
+The node decode does the lookup, in node order, one cycle after the table
+read, where release 1.1 subtracted indices. It keeps the own slots of the
+last 15 decoded nodes and a 128-bit set of the slots that the job has
+written. A predecessor is inside the job exactly when its slot is in the
+set. Its distance in node ends, which the source choice needs (Predecessor
+sources), is then the position of the newest match among the last 15 (1 to
+15), and with no match it is 16 or more and the predecessor is read from the
+column store. Entries left in the history from the previous job are older
+than every node of this one, so the newest match is always the job's own.
+The set restarts at each job's first node, which looks up against an empty
+set, so a compute reset, a new window or the next job needs no clearing.
+The read of a predecessor uses the slot from the table word directly. The
+node's own slot goes with its columns to row 0, and group 0 writes its
+store at that slot at the node's end. Each later group takes the slot from
+the group above, whose write of the same node falls in the cycle of the
+group's own first node end, so the rows below row 0 do not carry it. Nothing
+is added to the five steps from the schedule to row 0, or to the node
+cost.
+
+A slot is never written while an older node in it can still be read. Take
+predecessor p in slot s and its last lister n, and the next node m >= n that
+takes s. Every read of p is made for a node up to n, no later than three
+cycles before that node's first base enters row 0, in every group. The write
+of m's last column to s in group k follows m's last base through the rows of
+that group, so it comes after n's first base, and after every read of p, in
+the same group. The same order holds across jobs, because the next job's
+first write follows the previous job's last column through every group.
+
+The lookup costs 15 x 7 history flops, the 128-bit written set, 60 7-bit
+comparators with their priority encoders, the slot and distance fields of
+the node queue and the schedule stage, and the slot in the issue line's node
+table. The review mapped a sketch of it at about 2,300 cells and 231 um2 of
+logic, and 574 flops (209 um2 as SDFHx1) with a slot in every row's column
+register, about 440 um2 in all and a start of 53.9% in the unchanged core
+(39,649 um2). Carrying the slot from group to group saves about 160 of those
+flops, for an estimate near 53.7%, against release 1.1's 52.8%. That is more
+than one point above the specification's 52%, so the floorplan check's
+starting utilization misses for ``sga`` from the first netlist of release
+1.2, and the miss is listed in the pending list with its figure. The die goal
+of 41,500 um2 is kept, so the outline of release 1.1 stays and the added
+cells take placement headroom. The 32-row derivative takes its outline from
+its own netlist at its RTL freeze.
+
+A free list in the block, with a slot map by node index and last-use flags
+from the builder, was the first proposal, because it counts each job alone.
+Its review mapped a sketch of it at 20,617 cells and about 2,480 um2 after
+the scan swap, a start near 59% (Design review, Review of the column slots,
+first proposal).
+It was dropped for this scheme, which needs no map. The cost of the choice
+is that the builder counts over the window: a window must be split where
+more than 128 of its nodes are live at once, even when each job on it would
+stay within 128.
+
+The history and the written set change once for each node, and their gates
+are closed otherwise, so they add well under 0.1 mW at the full job rate.
+
 Column store timing
 ~~~~~~~~~~~~~~~~~~~
 
@@ -345,7 +439,7 @@ At a node's last base, row 4k computes the last column at Z + 4k and its
 end-register data at Z + 4k + 1. The merge slice delays row 4k by three
 cycles, row 4k + 1 by two and row 4k + 2 by one, takes row 4k + 3 directly
 from its registers, and writes the word (H and d = min(H - E, 15) for each
-row) to slot ``node mod 128`` at Z + 4k + 4. A read and a write of one slot
+row) to the node's slot (Column slots) at Z + 4k + 4. A read and a write of one slot
 never meet, because a predecessor is read no earlier than the cycle after
 its write. A column-store word is turned back into X as H minus the smaller
 of d + extend and open + extend, since E - extend wins exactly when
@@ -401,7 +495,7 @@ Checked inputs
 
 A job with error 1, 2 or 6 sends one token column down the array in its own
 place. It costs one issue cycle, computes nothing and returns its result from
-row 0. A node with error 3, 4 or 5 is replaced by a token that ends its job.
+row 0. A node with error 3 or 4 is replaced by a token that ends its job.
 Nodes of that job that were already read are then dropped from the node
 queue, one per cycle, so a bad node that is not its job's last costs one idle
 issue cycle for each such node.

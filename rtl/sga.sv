@@ -1,7 +1,11 @@
 // Manihiki-SGA gap-fill aligner, top level
-module sga #(
-  parameter int ROWS = 24
-) (
+
+// row count of the level: 24 for sga, 32 for sga32
+`ifndef SGA_ROWS
+`define SGA_ROWS 24
+`endif
+
+module sga (
   // compute clock and reset
   input  logic         clk,
   input  logic         rst_n,
@@ -35,6 +39,8 @@ module sga #(
   input  logic [8:0]   scan_in,
   output logic [8:0]   scan_out
 );
+
+  localparam int ROWS = `SGA_ROWS;
 
   // A result entry is held from the job's start until the cycle after its
   // result leaves the port. With back-to-back one-base jobs that is about

@@ -111,6 +111,7 @@ module sga_core
   read_t              chain_read [GROUPS + 1];
   logic               chain_result_valid [GROUPS + 1];
   best_t              chain_result [GROUPS + 1];
+  logic [6:0]         chain_end_slot [GROUPS + 1];
 
   // the virtual row above row 0
   assign chain_pass[0] = issue_pass;
@@ -127,6 +128,7 @@ module sga_core
   assign chain_read[0] = read_cmd;
   assign chain_result_valid[0] = 1'b0;
   assign chain_result[0] = '0;
+  assign chain_end_slot[0] = '0;
 
   for (genvar k = 0; k < GROUPS; k++) begin : g_group
     sga_row_group #(
@@ -156,6 +158,7 @@ module sga_core
       .up_read           (chain_read[k]),
       .up_result_valid   (chain_result_valid[k]),
       .up_result         (chain_result[k]),
+      .up_end_slot       (chain_end_slot[k]),
       .down_pass         (chain_pass[k + 1]),
       .down_act          (chain_act[k + 1]),
       .down_column       (chain_column[k + 1]),
@@ -169,7 +172,8 @@ module sga_core
       .down_read_valid   (chain_read_valid[k + 1]),
       .down_read         (chain_read[k + 1]),
       .down_result_valid (chain_result_valid[k + 1]),
-      .down_result       (chain_result[k + 1])
+      .down_result       (chain_result[k + 1]),
+      .down_end_slot     (chain_end_slot[k + 1])
     );
   end
 
@@ -230,6 +234,6 @@ module sga_core
   assign unused = ^{chain_pass[GROUPS], chain_act[GROUPS], chain_column[GROUPS], chain_h_next[GROUPS],
                     chain_f_next[GROUPS], chain_merged_h[GROUPS], chain_query[GROUPS],
                     chain_rows_left[GROUPS], chain_early[GROUPS], chain_source[GROUPS],
-                    chain_read_valid[GROUPS], chain_read[GROUPS]};
+                    chain_read_valid[GROUPS], chain_read[GROUPS], chain_end_slot[GROUPS]};
 
 endmodule

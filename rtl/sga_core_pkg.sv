@@ -15,6 +15,7 @@ package sga_core_pkg;
     logic [1:0]  base;
     logic [2:0]  error;
     logic [5:0]  seq;
+    logic [6:0]  slot;
   } column_t;
 
   // predecessor sources of a node's first base, one cycle ahead of its column

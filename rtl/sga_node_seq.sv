@@ -55,7 +55,9 @@ module sga_node_seq
     logic [12:0]     length;
     logic [1:0]      bubbles;
     logic [3:0]      in_job;
-    logic [27:0]     distance;
+    logic [15:0]     distance;
+    logic [27:0]     pred_slot;
+    logic [6:0]      slot;
     logic [2:0]      last_group;
   } node_t;
 
@@ -78,7 +80,6 @@ module sga_node_seq
   logic       fetch_open;
   logic [7:0] fetch_node;
   logic [7:0] fetch_last;
-  logic [7:0] fetch_first;
   logic       fetch_clk;
   logic [2:0] node_count;
   logic       decode_valid;
@@ -143,7 +144,6 @@ module sga_node_seq
   logic [7:0] decode_node;
   logic       decode_first;
   logic       decode_last;
-  logic [7:0] decode_job_first;
   logic [2:0] decode_error;
   logic [2:0] fetch_last_group;
   logic [2:0] decode_last_group;
@@ -152,41 +152,81 @@ module sga_node_seq
     fetch_node <= table_addr + 8'd1;
     if (!fetch_open) begin
       fetch_last <= job_last_node;
-      fetch_first <= job_first_node;
       fetch_last_group <= job_last_group;
     end
     decode_last_group <= fetch_open ? fetch_last_group : job_last_group;
     decode_node <= table_addr;
     decode_first <= !fetch_open;
     decode_last <= slot_last;
-    decode_job_first <= fetch_open ? fetch_first : job_first_node;
     decode_error <= fetch_open ? 3'd0 : job_error;
   end
 
   // node decode and checks
 
-  node_t      decoded;
+  node_t       decoded;
   logic [12:0] node_length;
   logic [2:0]  node_preds;
+  logic [6:0]  node_slot;
   logic [3:0]  listed;
-  logic [3:0]  bad;
   logic [3:0]  in_job;
   logic [2:0]  in_job_count;
   logic [2:0]  decode_fault;
-  logic [27:0] decoded_distance;
+  logic [15:0] decoded_distance;
 
-  assign node_length = table_data[25:13];
-  assign node_preds = table_data[28:26];
+  assign node_length = {1'b0, table_data[24:13]};
+  assign node_preds = table_data[27:25];
+  assign node_slot = table_data[62:56];
+
+  // Own slots of the last 15 nodes, and every slot the job has written. A
+  // predecessor is inside the job when the job has written its slot, and
+  // then the newest match among the last 15 is its distance in node ends,
+  // with no match meaning 16 or more (distance 0 here). Entries left from
+  // the previous job are older than every node of this one, so they need no
+  // valid bits.
+  localparam int HISTORY = 15;
+
+  logic [6:0]   history_slot [HISTORY];
+  logic [127:0] written;
+  logic         history_clk;
 
   for (genvar i = 0; i < 4; i++) begin : g_pred
-    logic [7:0] pred;
-    logic [7:0] back;
-    assign pred = table_data[29 + 8 * i +: 8];
-    assign back = decode_node - pred;
+    logic [6:0]         slot;
+    logic [HISTORY-1:0] hit;
+    logic [3:0]         distance;
+    assign slot = table_data[28 + 7 * i +: 7];
+    for (genvar k = 0; k < HISTORY; k++) begin : g_hit
+      assign hit[k] = (history_slot[k] == slot);
+    end
+    always_comb begin
+      distance = '0;
+      for (int k = HISTORY - 1; k >= 0; k--) begin
+        if (hit[k]) begin
+          distance = 4'(k + 1);
+        end
+      end
+    end
     assign listed[i] = (node_preds > 3'(i));
-    assign bad[i] = listed[i] & ((pred >= decode_node) | (back > 8'd127));
-    assign in_job[i] = listed[i] & !bad[i] & (pred >= decode_job_first);
-    assign decoded_distance[7 * i +: 7] = back[6:0];
+    assign in_job[i] = listed[i] & !decode_first & written[slot];
+    assign decoded_distance[4 * i +: 4] = distance;
+  end
+
+  sga_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (decode_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    if (rst) begin
+      written <= '0;
+    end else begin
+      written <= (decode_first ? 128'd0 : written) | (128'd1 << node_slot);
+    end
+    history_slot[0] <= node_slot;
+    for (int k = 1; k < HISTORY; k++) begin
+      history_slot[k] <= history_slot[k - 1];
+    end
   end
 
   assign in_job_count = 3'(in_job[0]) + 3'(in_job[1]) + 3'(in_job[2]) + 3'(in_job[3]);
@@ -198,8 +238,6 @@ module sga_node_seq
       decode_fault = 3'd3;
     end else if (node_preds > 3'd4) begin
       decode_fault = 3'd4;
-    end else if (bad != 4'd0) begin
-      decode_fault = 3'd5;
     end else begin
       decode_fault = 3'd0;
     end
@@ -213,6 +251,8 @@ module sga_node_seq
   assign decoded.addr = table_data[12:0];
   assign decoded.length = node_length;
   assign decoded.in_job = in_job;
+  assign decoded.pred_slot = table_data[55:28];
+  assign decoded.slot = node_slot;
   assign decoded.last_group = decode_last_group;
   // a node of one base with four predecessors is followed by three bubbles
   assign decoded.bubbles = ({10'b0, in_job_count} > node_length) ? 2'(in_job_count - node_length[2:0]) : 2'd0;
@@ -378,20 +418,20 @@ module sga_node_seq
   logic [2:0] end_early;
 
   for (genvar i = 0; i < 4; i++) begin : g_source
-    logic [6:0] distance;
+    logic [3:0] distance;
     logic [3:0] delta;
     logic [1:0] later;
-    assign distance = current.distance[7 * i +: 7];
-    assign delta = (distance <= 7'd6) ? age[distance[2:0] - 3'd1] : 4'd15;
+    assign distance = current.distance[4 * i +: 4];
+    assign delta = (distance != 4'd0 && distance <= 4'd6) ? age[distance[2:0] - 3'd1] : 4'd15;
     // nodes after this predecessor that end too late for end register 0 two cycles early
-    assign later = 2'(age[0] <= 4'd3) + 2'((distance >= 7'd3) & (age[1] <= 4'd3))
-                 + 2'((distance >= 7'd4) & (age[2] <= 4'd3));
-    assign pred_own[i] = current.in_job[i] & (distance == 7'd1);
-    assign pred_previous[i] = current.in_job[i] & (distance != 7'd1) & (delta == 4'd2);
-    assign pred_recent[i] = current.in_job[i] & (distance != 7'd1) & (delta == 4'd3);
-    assign pred_early[i] = current.in_job[i] & (distance != 7'd1) & (delta >= 4'd4) & (delta <= 4'd6);
-    assign pred_read[i] = current.in_job[i] & (distance != 7'd1) & (delta >= 4'd7);
-    assign pred_index[i] = 2'(distance - 7'd1 - 7'(later));
+    assign later = 2'(age[0] <= 4'd3) + 2'((distance >= 4'd3) & (age[1] <= 4'd3))
+                 + 2'((distance >= 4'd4) & (age[2] <= 4'd3));
+    assign pred_own[i] = current.in_job[i] & (distance == 4'd1);
+    assign pred_previous[i] = current.in_job[i] & (distance != 4'd1) & (delta == 4'd2);
+    assign pred_recent[i] = current.in_job[i] & (distance != 4'd1) & (delta == 4'd3);
+    assign pred_early[i] = current.in_job[i] & (distance != 4'd1) & (delta >= 4'd4) & (delta <= 4'd6);
+    assign pred_read[i] = current.in_job[i] & (distance != 4'd1) & (delta >= 4'd7);
+    assign pred_index[i] = 2'(distance - 4'd1 - 4'(later));
   end
 
   always_comb begin
@@ -441,9 +481,9 @@ module sga_node_seq
   pending_t    pred_pending [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_pred_pending
-    logic [6:0] distance;
-    assign distance = current.distance[7 * i +: 7];
-    assign pred_pending[i] = {current_seq - 6'(distance), distance >= 7'd16, current.node[6:0] - distance, now,
+    logic [3:0] distance;
+    assign distance = current.distance[4 * i +: 4];
+    assign pred_pending[i] = {current_seq - 6'(distance), distance == 4'd0, current.pred_slot[7 * i +: 7], now,
                               push_position[i] == 2'd0, current.last_group};
   end
 
@@ -566,6 +606,7 @@ module sga_node_seq
     logic        job_first;
     logic        job_last;
     logic [12:0] addr;
+    logic [6:0]  slot;
     source_t     source;
   } line_node_t;
 
@@ -580,6 +621,7 @@ module sga_node_seq
   assign node_in.job_first = current.first;
   assign node_in.job_last = current.last;
   assign node_in.addr = base_address;
+  assign node_in.slot = current.slot;
   assign node_in.source = emit_source;
 
   assign emit_index = node_start ? node_index + 3'd1 : node_index;
@@ -806,13 +848,14 @@ module sga_node_seq
     out_column.base = out_base;
     out_column.error = out_node.error;
     out_column.seq = out_node.seq;
+    out_column.slot = out_node.slot;
   end
 
   logic unused_line;
   assign unused_line = ^{fetch_entry.node, fetch_entry.error, fetch_entry.seq, fetch_entry.job_first, fetch_entry.job_last,
-                         fetch_entry.source, source_node.node, source_node.error, source_node.seq,
-                         source_node.job_first, source_node.job_last, source_node.addr, out_node.addr,
-                         out_node.source};
+                         fetch_entry.slot, fetch_entry.source, source_node.node, source_node.error, source_node.seq,
+                         source_node.job_first, source_node.job_last, source_node.addr, source_node.slot,
+                         out_node.addr, out_node.source};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -909,6 +952,6 @@ module sga_node_seq
 
   // reserved job bits and table bits
   logic unused;
-  assign unused = ^{job_word[127:86], table_data[63:61], current.addr, current.bubbles};
+  assign unused = ^{job_word[127:86], table_data[63], current.addr, current.bubbles};
 
 endmodule

@@ -317,7 +317,7 @@ module sga_row
   // to the merge slice
   assign entry_select = source.entry;
   assign node_end = act & column.last;
-  assign node_slot = column.node[6:0];
+  assign node_slot = column.slot;
 
   // last column into the column store and the end registers
   logic [12:0] gap_state;

@@ -29,6 +29,7 @@ module sga_row_group
   input  read_t              up_read,
   input  logic               up_result_valid,
   input  best_t              up_result,
+  input  logic [6:0]         up_end_slot,
   // to the row below the group
   output logic               down_pass,
   output logic               down_act,
@@ -43,7 +44,8 @@ module sga_row_group
   output logic               down_read_valid,
   output read_t              down_read,
   output logic               down_result_valid,
-  output best_t              down_result
+  output best_t              down_result,
+  output logic [6:0]         down_end_slot
 );
 
   // row chain, index 0 is the row above the group
@@ -203,6 +205,23 @@ module sga_row_group
   // a read goes on only to groups that hold rows of its job
   assign down_read_valid = read_out_valid & (down_read.last_group != 3'(GROUP));
 
+  // A node's slot reaches row 0 with its columns. Every later group takes it
+  // from the group above, whose write of the same node falls in the cycle of
+  // this group's first node end, so the rows below row 0 need not carry it.
+  logic [6:0] end_slot;
+
+  if (GROUP == 0) begin : g_slot_from_row
+    assign end_slot = node_slot[0];
+    logic unused_end_slot;
+    assign unused_end_slot = ^up_end_slot;
+  end else begin : g_slot_from_group
+    assign end_slot = up_end_slot;
+    logic unused_row_slot;
+    assign unused_row_slot = ^node_slot[0];
+  end
+
+  assign down_end_slot = store_write_addr;
+
   sga_merge u_merge (
     .clk               (group_clk),
     .rst               (rst),
@@ -221,7 +240,7 @@ module sga_row_group
     .store_write_addr  (store_write_addr),
     .store_write_data  (store_write_data),
     .first_end         (node_end[0]),
-    .first_end_slot    (node_slot[0]),
+    .first_end_slot    (end_slot),
     .lane_end_now      (lane_end_now),
     .lane_end_word     (lane_end_word),
     .lane_col_word     (lane_col_word),

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place cts route eco final views signoff ci-flow check-shift check-floorplan check-floorplan-bad clock-slew-bad congestion budget-paths clock-report layout-image clean
+.PHONY: synth floorplan place cts route eco final views signoff ci-flow check-shift check-floorplan check-floorplan-bad clock-slew-bad congestion budget-paths clock-report size-report layout-image clean
 
 synth: $(BUILD)/1_synth.v
 
@@ -34,6 +34,7 @@ COMMITTED_VIEWS := sga.lef sga_SS.lib sga_FF.lib $(notdir $(HANDOFF_SDC))
 
 .PHONY: views-update release-checksums
 views-update:
+	@test "$(DESIGN)" = sga || { echo "views/ holds the views of level sga alone"; exit 1; }
 	@for view in $(COMMITTED_VIEWS); do \
 	  test -s $(BUILD)/$$view || { echo "no $(BUILD)/$$view: run make views first"; exit 1; }; \
 	  test $(BUILD)/$$view -nt $(BUILD)/6_final.odb || { echo "$(BUILD)/$$view is older than 6_final.odb: run make views first"; exit 1; }; \
@@ -62,7 +63,7 @@ release-checksums:
 SIGNOFF_ARGS ?=
 signoff: final views
 	status=0; \
-	signoff run signoff/sga.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) DB=$(BUILD)/6_final.odb checks || status=1; \
 	$(MAKE) view-check || status=1; \
 	exit $$status
@@ -86,10 +87,10 @@ check-floorplan-bad: $(BUILD)/$(CHECK_STAGE).odb
 	else tail -20 $(BUILD)/logs/check_floorplan_bad.log; echo "check_floorplan failed for another reason"; exit 1; fi
 
 # The routed clock ECO's slew check on the routed database before the ECO,
-# whose leaf clknet_4_7_0_clk_regs had 74.3 ps at SS in runs r21 and r23: it
+# whose leaf clknet_4_7_0_clk_regs had 69.4 ps at TT in runs r21 and r23: it
 # must fail there. A build whose routed database has no leaf over the limit
 # gives no bad input, and the target fails.
-clock-slew-bad: $(BUILD)/5_route.odb $(BUILD)/5_route.spef
+clock-slew-bad: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(TYPICAL_CELL_LIBS)
 	@mkdir -p $(BUILD)/logs
 	@if SLEW_DB=5_route.odb SLEW_SPEF=$(BUILD)/5_route.spef \
 	    $(RUN_OPENROAD) flow/check_clock_slew.tcl > $(BUILD)/logs/clock_slew_bad.log 2>&1; then \
@@ -120,6 +121,14 @@ clock-report:
 	CLOCK_DB=6_final.odb CLOCK_SPEF=$(BUILD)/6_final.spef \
 	  $(RUN_OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 || { tail -20 $(BUILD)/logs/clock_report.log; exit 1; }
 	@grep -h "^CLOCK" $(BUILD)/logs/clock_report.log
+
+# Size of a level from its synthesized netlist: cells by unit, counted with
+# the hierarchy kept, standard-cell area after the scan swap, the macros, and
+# the outline that the starting utilization gives (make size-report
+# DESIGN=sga32). It judges nothing.
+size-report: $(BUILD)/1_synth.v $(BUILD)/reports/1_synth_units.txt
+	$(RUN_OPENROAD) scripts/size_report.tcl > $(BUILD)/logs/size_report.log 2>&1 || { tail -20 $(BUILD)/logs/size_report.log; exit 1; }
+	@grep -h "^SIZE" $(BUILD)/logs/size_report.log | cut -c6-
 
 layout-image: runs/sga_placed.jpg runs/sga_routed.jpg
 
@@ -162,7 +171,8 @@ ci: ci-signoff ci-flow ci-early xcheck xcheck-bad
 	$(MAKE) DB=$(CI_DB) metrics metrics-bad
 
 ci-signoff:
-	signoff run signoff/sga.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/sga32.toml --only lock,design,bench,coverage --out build/signoff/sga32-ci
 
 ci-early: $(CI_DB)
-	signoff run signoff/sga.toml --early $(CI_DB)
+	signoff run signoff/$(DESIGN).toml --early $(CI_DB)

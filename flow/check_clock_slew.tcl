@@ -2,11 +2,9 @@
 # parasitics, to show it failing on a bad input
 source flow/corners.tcl
 source flow/clock_slew.tcl
-load_corners $::env(SLEW_DB)
+load_corners $::env(SLEW_DB) typical
 set ::clock_tree_built 1
 read_sdc constraints/sga_func.sdc
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SLEW_SPEF)
-}
+read_spef -corner typical $::env(SLEW_SPEF)
 flop_clock_slew check 1
 puts "PASS clock slew"

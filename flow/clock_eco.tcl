@@ -2,7 +2,7 @@
 source flow/corners.tcl
 source flow/router_report.tcl
 source flow/clock_slew.tcl
-load_corners 5_route.odb
+load_corners 5_route.odb {slow fast typical}
 
 set block [ord::get_db_block]
 
@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # its nets are routed again.
 set ::clock_tree_built 1
 read_sdc constraints/sga_func.sdc
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   read_spef -corner $corner $build/5_route.spef
 }
 flop_clock_slew 5_clock_eco_before
@@ -72,12 +72,12 @@ foreach move $moves {
       dict set touched [$net getName] $net
     }
   }
-  result "leaf [$inst getName] ([[$inst getMaster] getName], $sinks flops, [format %.1f $slew] ps at SS)\
+  result "leaf [$inst getName] ([[$inst getMaster] getName], $sinks flops, [format %.1f $slew] ps at TT)\
     moves from ([format %.1f [expr {double($old_x) / $dbu}]], [format %.1f [expr {double($old_y) / $dbu}]]) um\
     to its flops' centre"
 }
 if {[llength $moves] == 0} {
-  result "no leaf drives a flop with more than $::flop_clock_slew_limit ps of clock slew at SS"
+  result "no leaf drives a flop with more than $::flop_clock_slew_limit ps of clock slew at TT"
 }
 
 # Only the moved leaves are legalised, with two sites of space on either
@@ -144,7 +144,7 @@ save_stage 5_clock_eco.odb
 # follows the save. A leaf still over the limit stops the flow.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_clock_eco.spef
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   read_spef -corner $corner $build/5_clock_eco.spef
 }
 report_corners 5_clock_eco

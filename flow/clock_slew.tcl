@@ -1,18 +1,22 @@
-# Clock slew at the flops of sga, for the routed clock ECO
-# The flow has no TT view, and a flop's clock slew at SS is about 1.07 times
-# its slew at TT (74.3 against 69.4 ps on the leaf of run r22), so a limit of
-# 62 ps at SS stands for 58 ps at TT, against the 60 ps allowed. The SRAMs'
-# clock pins are left out: their views are typical only, and sign-off read
-# 46 ps at TT on pins that read 68 ps at SS in the flow.
-set ::flop_clock_slew_limit 62
+# Clock slew at the flops of sga at TT, for the routed clock ECO
+# Sign-off judges clock slew at TT against 60 ps, so the session loads the
+# kit's TT view as a corner of its own for this alone. On the flow's SPEF it
+# reads what sign-off read on the same databases (69.4 ps on the worst leaf
+# of run r21, 47.3 ps after the ECO of run r23). The SRAMs' clock pins are
+# left out, since the ECO moves only the leaves of flops.
+set ::flop_clock_slew_limit 60
+set ::flop_clock_slew_corner typical
 
 proc register_clock {iterm} {
   return [expr {[[$iterm getMTerm] getName] eq "CLK" \
     && [regexp {^(SDFH|DFFHQN|DFFASRHQN)} [[[$iterm getInst] getMaster] getName]]}]
 }
 
-# The worst clock slew at SS of the flops on each clock net
+# The worst rising clock slew at TT of the flops on each clock net
+# OpenSTA's slew property takes the worst over every corner in the session,
+# so the slew is read at the typical corner by name.
 proc flop_clock_slews {} {
+  set corner [sta::find_scenes $::flop_clock_slew_corner]
   set worst [dict create]
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -23,7 +27,7 @@ proc flop_clock_slews {} {
     if {$net eq "NULL"} {
       error "clock pin [get_full_name $pin] has no net"
     }
-    set slew [get_property $pin slew_max_rise]
+    set slew [[lindex [$pin vertices] 0] slew_scenes_string rise $corner max 0 3]
     if {![dict exists $worst [$net getName]] || $slew > [dict get $worst [$net getName]]} {
       dict set worst [$net getName] $slew
     }
@@ -49,9 +53,9 @@ proc flop_clock_slew {stage {check 0}} {
       incr over
     }
   }
-  result "$stage flop clock slew at SS worst [format %.1f $worst_slew] ps on $worst_net,\
+  result "$stage flop clock slew at TT worst [format %.1f $worst_slew] ps on $worst_net,\
     $over leaf nets over $::flop_clock_slew_limit ps"
   if {$check && $over > 0} {
-    error "$over leaf nets drive a flop with more than $::flop_clock_slew_limit ps of clock slew at SS"
+    error "$over leaf nets drive a flop with more than $::flop_clock_slew_limit ps of clock slew at TT"
   }
 }

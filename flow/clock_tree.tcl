@@ -524,17 +524,36 @@ result "port registers with the delay stages, worst [format %.1f $worst] ps from
 # were under 12 ps and took most of the 33,000 hold buffers (run r12). Each
 # chain keeps its flops and its course through the block, but takes the
 # flops of one leaf in a row, in the order in which it first reaches the
-# leaf.
+# leaf. The new order goes to a list of its own, beside the stitch's.
+
+# Repair may have put a buffer between a flop's QN and the next SI, so the
+# walk looks through buffers for it.
+proc next_in_chain {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set next [next_in_chain [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+      if {$next ne ""} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
 proc chain_flops {start_net} {
   set flops {}
   set net $start_net
   while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        set next [$iterm getInst]
-      }
-    }
+    set next [next_in_chain $net 3]
     if {$next eq ""} {
       break
     }
@@ -544,7 +563,7 @@ proc chain_flops {start_net} {
   return [list $flops $net]
 }
 
-set report [open $build/scan_chains.txt w]
+set report [open $build/4_1_scan_chains.txt w]
 puts $report "# chain position instance (SDFH, QN to the next SI, so each hop inverts), ordered by clock leaf"
 set hops_within 0
 set hops_across 0

@@ -2,18 +2,19 @@
 source flow/common.tcl
 
 # Setup is judged at SS and hold at FF. The SRAM views are typical only, so
-# both corners read the same file for them. The kit's FF view of the RVT
+# every corner reads the same file for them. The kit's FF view of the RVT
 # SIMPLE cells is a later release with extra XOR, XNOR and half-adder arcs
 # that the SS view lacks, and OpenSTA warns about each (STA-1111). The arcs
-# that both views have are matched, so the warning is silenced.
-proc read_corner_libraries {} {
+# that both views have are matched, so the warning is silenced. A session
+# that judges clock slew adds the typical corner.
+proc read_corner_libraries {{corners {slow fast}}} {
   suppress_message STA 1111
-  define_corners slow fast
-  foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner fast $lib
+  define_corners {*}$corners
+  set cell_libs [dict create slow $::env(CELL_LIBS) fast $::env(FAST_CELL_LIBS) typical $::env(TYPICAL_CELL_LIBS)]
+  foreach corner $corners {
+    foreach lib [concat [dict get $cell_libs $corner] $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -26,8 +27,8 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 }
 
-proc load_corners {odb} {
-  read_corner_libraries
+proc load_corners {odb {corners {slow fast}}} {
+  read_corner_libraries $corners
   read_db $::build/$odb
   read_sdc constraints/sga_func.sdc
   set_wire_parasitics

@@ -1,10 +1,11 @@
 # Floorplan of sga: outline, macros, pins, bus stripes and taps
 source flow/common.tcl
+source flow/outline.tcl
 
 read_libraries
 read_physical
 read_verilog $build/1_synth.v
-link_design $::env(DESIGN)
+link_design $::env(TOP)
 read_sdc constraints/sga_func.sdc
 check_constraints 2_1_floorplan
 
@@ -13,28 +14,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Area after the scan swap
-# Each DFFHQN outside the synchronisers will become the SDFH of its drive.
-set cell_area 0.0
-set macro_area 0.0
-set flops 0
-set scan_flops 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]} {
-    incr flops
-    if {![regexp $::env(SYNC_PATTERN) [$inst getName]]} {
-      incr scan_flops
-      set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-      set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
-    }
-  }
-  set cell_area [expr {$cell_area + $area}]
-}
+lassign [swapped_area] cell_area macro_area flops scan_flops
 result "instances [llength [$block getInsts]], flops $flops, scan flops $scan_flops"
 result "cell area after scan swap [format %.1f $cell_area] um2, macro area [format %.1f $macro_area] um2"
 
@@ -43,13 +23,19 @@ result "cell area after scan swap [format %.1f $cell_area] um2, macro area [form
 # at the starting utilization, in a rectangle of the set aspect ratio,
 # rounded up to whole rows and sites. Later netlists keep it, so that the
 # die stays within its goal, and their own starting utilization is reported.
+# A level that has no outline yet takes that of its own netlist.
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_width $::env(CORE_WIDTH)
-set core_height $::env(CORE_HEIGHT)
+if {$::env(CORE_WIDTH) eq "" && $::env(CORE_HEIGHT) eq ""} {
+  lassign [starting_outline [expr {$cell_area + $macro_area}]] core_width core_height
+  result "no outline set: the core holds this netlist at $::env(CORE_UTILIZATION)% at $::env(CORE_ASPECT):1"
+} else {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+}
 result "starting utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]

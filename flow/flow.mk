@@ -1,17 +1,29 @@
 # Synthesis and physical flow of sga through placement
 
+# Level: sga (24 rows, design.json) or sga32 (designs/sga32.json)
 DESIGN := sga
 BUILD := build/$(DESIGN)
+DESIGN_FILE := $(if $(filter sga,$(DESIGN)),design.json,designs/$(DESIGN).json)
 KIT := build/kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error no design description $(DESIGN_FILE) for level $(DESIGN))
+endif
+
 # Sources
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-RTL_INCLUDES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
-ROWS ?=
+# The row count is the define SGA_ROWS in the design description, never a
+# parameter override.
+design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(DESIGN_FILE)")).get("$(1)") or []; \
+  print(value if isinstance(value, str) else " ".join(value))' 2>/dev/null)
+TOP := $(call design_field,top)
+RTL_FILES ?= $(call design_field,files)
+RTL_INCLUDES ?= $(call design_field,inc)
+DEFINES := $(call design_field,defines)
+export TOP DEFINES DESIGN_FILE
 
 # Kit views, slow corner
 VT_TAGS := L R SL
@@ -41,9 +53,16 @@ export BUFFER_CELL := BUFx2_ASAP7_75t_L A Y
 # Floorplan
 export CORE_UTILIZATION := 52
 export CORE_ASPECT := 1.4
-# RTL freeze's outline: 52% of its netlist at 1.4:1, in whole rows and sites
+# RTL freeze's outline: 52% of its netlist at 1.4:1, in whole rows and sites.
+# A level before its RTL freeze has no outline yet, and its core is sized
+# from its own netlist.
+ifeq ($(DESIGN),sga)
 export CORE_WIDTH := 235.332
 export CORE_HEIGHT := 168.480
+else
+export CORE_WIDTH :=
+export CORE_HEIGHT :=
+endif
 export CORE_MARGIN := 2.16
 export WEST_ZONE := 45
 export EAST_ZONE := 16
@@ -97,17 +116,23 @@ $(KIT)/lib/%.lib:
 
 # Synthesis
 SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/abc.script
-SYNTH_SETTINGS = $(RTL_FILES) | $(RTL_INCLUDES) | $(ROWS) | $(DONT_USE) | $(CLOCK_PERIOD_PS)
+SYNTH_SETTINGS = $(TOP) | $(RTL_FILES) | $(RTL_INCLUDES) | $(DEFINES) | $(DONT_USE) | $(CLOCK_PERIOD_PS)
 
 $(BUILD)/1_synth.hash: FORCE
-	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json has no file list"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_FILE) has no file list"; exit 1; }
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash $(CELL_LIBS)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" ROWS="$(ROWS)" TMPDIR=/tmp \
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" TMPDIR=/tmp \
 	  $(YOSYS) -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
 	@grep -m1 "Chip area" $(BUILD)/reports/1_synth_stat.txt
+
+# The same synthesis with the hierarchy kept, for the cell count by unit
+$(BUILD)/reports/1_synth_units.txt: $(BUILD)/1_synth.hash $(CELL_LIBS)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	SYNTH_HIERARCHY=1 RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" TMPDIR=/tmp \
+	  $(YOSYS) -c flow/synth.tcl > $(BUILD)/logs/1_synth_units.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth_units.log; rm -f $@; exit 1; }
 
 # Floorplan: outline, macros, pins, taps, then scan flops, then the grid
 define openroad_stage
@@ -121,7 +146,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash $(CELL_LIBS)
 	@grep -h "^RESULT" $(BUILD)/logs/$(1).log || true
 endef
 
-$(eval $(call openroad_stage,2_1_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl,flow/floorplan.tcl))
+$(eval $(call openroad_stage,2_1_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/outline.tcl,flow/floorplan.tcl))
 $(eval $(call openroad_stage,2_2_scan_swap,$(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl,flow/scan_swap.tcl))
 $(eval $(call openroad_stage,2_floorplan,$(BUILD)/2_2_scan_swap.odb flow/pdn.tcl,flow/pdn.tcl))
 $(eval $(call openroad_stage,3_1_global_place,$(BUILD)/2_floorplan.odb flow/global_place.tcl,flow/global_place.tcl))
@@ -131,15 +156,19 @@ $(eval $(call openroad_stage,3_place,$(BUILD)/3_3_detail_place.odb flow/repair_t
 
 # Checks
 CHECK_STAGE ?= 3_3_detail_place
-$(BUILD)/reports/check_floorplan.txt: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
+$(BUILD)/reports/check_floorplan.txt: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl signoff/pending
 	CHECK_ODB=$(BUILD)/$(CHECK_STAGE).odb $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
 	  || { grep "^FAIL\|^CHECK\|rror" $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@cp $(BUILD)/logs/check_floorplan.log $@
-	@grep "^CHECK" $@
+	@grep "^OPEN\|^CHECK" $@
 
 # Kit views, fast corner, for hold from the clock tree on
 FAST_LIB_NAMES := $(subst _SS_,_FF_,$(LIB_NAMES))
 export FAST_CELL_LIBS := $(addprefix $(KIT)/lib/,$(addsuffix .lib,$(FAST_LIB_NAMES)))
+
+# Kit views, typical corner, for clock slew alone, which sign-off judges at TT
+TYPICAL_LIB_NAMES := $(subst _SS_,_TT_,$(LIB_NAMES))
+export TYPICAL_CELL_LIBS := $(addprefix $(KIT)/lib/,$(addsuffix .lib,$(TYPICAL_LIB_NAMES)))
 
 # Clock tree
 export CLOCK_WIRE_LAYER := M5
@@ -193,13 +222,26 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash $(CELL_LIBS) $(FAST_CELL_LIBS)
 endef
 
 $(eval $(call late_stage,4_1_clock_tree,$(BUILD)/3_place.odb flow/clock_tree.tcl,flow/clock_tree.tcl))
+
+# The tree stage orders the chains by leaf and lists them in a file of its own.
+$(BUILD)/4_1_scan_chains.txt: $(BUILD)/4_1_clock_tree.odb
+	@test -f $@
+
 $(eval $(call late_stage,4_2_ring_hold,$(BUILD)/4_1_clock_tree.odb flow/ring_hold.tcl,flow/ring_hold.tcl))
 $(eval $(call late_stage,4_cts,$(BUILD)/4_2_ring_hold.odb flow/cts_repair.tcl,flow/cts_repair.tcl))
 $(eval $(call late_stage,5_1_global_route,$(BUILD)/4_cts.odb flow/global_route.tcl,flow/global_route.tcl))
-$(eval $(call late_stage,5_route,$(BUILD)/5_1_global_route.odb flow/detail_route.tcl,flow/detail_route.tcl))
+$(eval $(call late_stage,5_route,$(BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/router_report.tcl,flow/detail_route.tcl))
 
 # Parasitics of the routed database, then timing repair on them
-$(BUILD)/5_route.spef: $(BUILD)/5_route.odb flow/extract.tcl
+# The SPEF carries its date, so it is remade only when the content of its
+# inputs changes, or every stage after it would run again.
+EXTRACT_INPUTS := $(BUILD)/5_route.odb flow/extract.tcl $(COMMON_TCL) $(LATE_TCL) $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(BUILD)/5_route_extract.hash: $(EXTRACT_INPUTS) FORCE
+	$(call stamp,$(EXTRACT_INPUTS),)
+
+$(BUILD)/5_route.spef: $(BUILD)/5_route_extract.hash
+	@mkdir -p $(BUILD)/logs
 	EXTRACT_STAGE=5_route $(RUN_OPENROAD) flow/extract.tcl > $(BUILD)/logs/5_route_extract.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_route_extract.log; rm -f $@; exit 1; }
 
@@ -209,6 +251,7 @@ $(eval $(call late_stage,5_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/r
 # leaves move to their flops and are routed again, on the routed database,
 # and the stage writes the parasitics of its wires.
 $(eval $(call late_stage,5_clock_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/clock_eco.tcl flow/clock_slew.tcl flow/router_report.tcl,flow/clock_eco.tcl))
+$(BUILD)/5_clock_eco.odb: $(TYPICAL_CELL_LIBS)
 
 $(BUILD)/5_clock_eco.spef: $(BUILD)/5_clock_eco.odb
 	@test -f $@
@@ -224,16 +267,19 @@ $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.
 
 # Stream
 # KLayout finds the LEFs relative to the DEF's folder, so its technology file
-# is written beside the DEF. The fake SRAMs have no layout and stay empty.
+# is written beside the DEF. The fake SRAMs have no layout and stay empty. The
+# GDS is written without timestamps, so equal builds give equal checksums.
 $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --reference-dir $(BUILD) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt flow/stream.py
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/6_stream.gds -rd tech_file=$(BUILD)/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_stream.log 2>&1 \
+	  -rd layer_map="" -rd def2stream=$(FLOW_HOME)/util/def2stream.py -r flow/stream.py > $(BUILD)/logs/6_stream.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/6_stream.log; rm -f $(BUILD)/6_stream.gds; exit 1; }
+	@if grep -E "^Warning: (Macro not found in LEF|Cannot determine routing layers for via)" $(BUILD)/logs/6_stream.log | head -5 | grep .; then \
+	  rm -f $(BUILD)/6_stream.gds; echo "the stream lost cells or vias: is $(BUILD)/klayout.lyt from another folder?"; exit 1; fi
 	@mv -f $(BUILD)/6_stream.gds $@
 	@grep -h "ERROR\|WARNING" $(BUILD)/logs/6_stream.log || true
 

@@ -1,11 +1,7 @@
-# The detailed router's final violation count, for routing stages after
-# 5_route
+# The detailed router's final violation count
 # The database's markers keep an intermediate report of the router, so the
 # final report is counted instead, which the router writes empty when
 # nothing is left, and it is held to the last iteration's figure in the log.
-# The stage 5_route keeps its own copy of these lines, so that its routing
-# is not redone for a change of text; the two are to be merged when that
-# stage next changes.
 proc router_violations {route_log drc_report} {
   set iteration_counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
   if {[llength $iteration_counts] == 0} {

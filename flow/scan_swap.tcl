@@ -47,5 +47,19 @@ if {$swapped == 0} {
   error "no flop was swapped"
 }
 
+# Standard cells after the swap, without taps and end caps
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $::env(TAP_CELL)} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+result "standard cells after the swap $cells, [format %.1f $area] um2 without taps"
+
 global_connect
 save_stage 2_2_scan_swap.odb

@@ -1,8 +1,8 @@
-# Flat synthesis of sga to ASAP7 at the slow corner
+# Flat synthesis of sga to ASAP7 at the slow corner, or by instance for the count by unit
 yosys -import
 
 set build $::env(BUILD)
-set top $::env(DESIGN)
+set top $::env(TOP)
 set cell_libs $::env(CELL_LIBS)
 set macro_libs $::env(MACRO_LIBS)
 
@@ -16,13 +16,21 @@ foreach lib [concat $cell_libs $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
+# The count by unit keeps the hierarchy, so that every instance is mapped
+# alone. Nothing is shared or folded across its ports, and its total runs
+# above the flat netlist's.
+set keep_hierarchy [expr {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY)}]
+
 # Sources
 set slang_args [list -D SYNTHESIS --top $top --ignore-assertions]
 foreach dir $::env(RTL_INCLUDES) {
   lappend slang_args -I $dir
 }
-if {$::env(ROWS) ne ""} {
-  lappend slang_args -G ROWS=$::env(ROWS)
+foreach define $::env(DEFINES) {
+  lappend slang_args -D $define
+}
+if {$keep_hierarchy} {
+  lappend slang_args --keep-hierarchy
 }
 foreach macro {fakeregfile_128x64 fakeram_256x64} {
   lappend slang_args --blackboxed-module $macro
@@ -38,7 +46,9 @@ synth -top $top -noabc -extra-map +/choices/kogge-stone.v
 setundef -zero
 splitnets
 yosys rename -wire -suffix _reg {t:$_*DFF*}
-flatten
+if {!$keep_hierarchy} {
+  flatten
+}
 opt -purge
 
 # Flops to DFFHQN, which has a scan twin
@@ -46,7 +56,7 @@ dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use
 opt -purge
 
 # Logic for delay at the clock period
-set constr $build/abc.constr
+set constr $build/[expr {$keep_hierarchy ? "abc_units" : "abc"}].constr
 set file [open $constr w]
 puts $file "set_driving_cell [lindex $::env(BUFFER_CELL) 0]"
 puts $file "set_load 3.898"
@@ -70,8 +80,12 @@ set stat_libs {}
 foreach lib [concat $cell_libs $macro_libs] {
   lappend stat_libs -liberty $lib
 }
-tee -o $build/reports/1_synth_check.txt check
-tee -o $build/reports/1_synth_stat.txt stat {*}$stat_libs
-check -assert -mapped
-
-write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+if {$keep_hierarchy} {
+  tee -o $build/reports/1_synth_units.txt stat {*}$stat_libs -top $top
+  check -assert -mapped
+} else {
+  tee -o $build/reports/1_synth_check.txt check
+  tee -o $build/reports/1_synth_stat.txt stat {*}$stat_libs
+  check -assert -mapped
+  write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+}

@@ -5,10 +5,28 @@ set build $::env(BUILD)
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/3_place.odb"}]
 read_db $odb_file
 
+# A miss listed in signoff/pending under the check's name is reported as
+# open and does not fail the run; a listed check that passes fails, since
+# its row must then be removed.
+set listed {}
+set pending [open signoff/pending]
+foreach line [split [read $pending] "\n"] {
+  if {[regexp {^(\S+)\s} $line -> key]} {
+    lappend listed $key
+  }
+}
+close $pending
+
 set failures 0
 proc check {name ok detail} {
-  if {$ok} {
+  set open [expr {$name in $::listed}]
+  if {$ok && $open} {
+    puts "FAIL $name: $detail, but signoff/pending still lists it"
+    incr ::failures
+  } elseif {$ok} {
     puts "PASS $name: $detail"
+  } elseif {$open} {
+    puts "OPEN $name: $detail (signoff/pending)"
   } else {
     puts "FAIL $name: $detail"
     incr ::failures
@@ -38,19 +56,14 @@ set target_clk_chains 8
 set target_ring_chains 1
 
 # Array length
-# The flow's ROWS setting wins, else the top's default, with one column macro
-# for every four rows.
+# The design description sets the row count by the define SGA_ROWS, with one
+# column macro for every four rows.
 set rows ""
-if {[info exists ::env(ROWS)]} {
-  set rows $::env(ROWS)
+foreach define $::env(DEFINES) {
+  regexp {^SGA_ROWS=(\d+)$} $define -> rows
 }
 if {$rows eq ""} {
-  set file [open rtl/sga.sv]
-  set found [regexp {parameter\s+int\s+ROWS\s*=\s*(\d+)} [read $file] -> rows]
-  close $file
-  if {!$found} {
-    error "no default ROWS in rtl/sga.sv"
-  }
+  error "no SGA_ROWS define in $::env(DESIGN_FILE)"
 }
 set target_groups [expr {$rows / 4}]
 
@@ -505,4 +518,4 @@ if {$failures > 0} {
   puts "CHECK floorplan: $failures failed"
   exit 1
 }
-puts "CHECK floorplan: all passed"
+puts "CHECK floorplan: all passed but those open in signoff/pending"

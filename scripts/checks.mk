@@ -2,7 +2,8 @@
 # Each -bad target runs its check on a bad input and succeeds only when the check fails.
 
 DB ?= $(BUILD)/3_place.odb
-CHAINS ?= $(BUILD)/scan_chains.txt
+# The clock tree stage orders the chains again, by leaf.
+CHAINS ?= $(if $(filter 2_% 3_%,$(notdir $(DB))),$(BUILD)/scan_chains.txt,$(BUILD)/4_1_scan_chains.txt)
 CHECKS := build/checks
 CHECK_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 

@@ -14,8 +14,8 @@ package sga_model_pkg;
   localparam logic [2:0] ERROR_RANGE = 3'd2;
   localparam logic [2:0] ERROR_ZERO_NODE = 3'd3;
   localparam logic [2:0] ERROR_PRED_COUNT = 3'd4;
-  localparam logic [2:0] ERROR_PRED_DISTANCE = 3'd5;
   localparam logic [2:0] ERROR_WINDOW = 3'd6;
+  localparam int SLOTS = 128;
 
   typedef struct packed {
     logic [3:0] match;
@@ -73,15 +73,19 @@ package sga_model_pkg;
   endfunction
 
   function automatic int node_length(logic [63:0] word);
-    return int'(word[25:13]);
+    return int'(word[24:13]);
   endfunction
 
   function automatic int node_pred_count(logic [63:0] word);
-    return int'(word[28:26]);
+    return int'(word[27:25]);
   endfunction
 
-  function automatic int node_pred(logic [63:0] word, int index);
-    return int'(word[29 + 8 * index +: 8]);
+  function automatic int node_pred_slot(logic [63:0] word, int index);
+    return int'(word[28 + 7 * index +: 7]);
+  endfunction
+
+  function automatic int node_slot(logic [63:0] word);
+    return int'(word[62:56]);
   endfunction
 
   function automatic logic [63:0] pack_result(int score, int node, int offset, logic [2:0] error,
@@ -96,7 +100,7 @@ package sga_model_pkg;
     return word;
   endfunction
 
-  // Codes 1, 2 and 6 are checked before any node is read, in that order. Codes 3 to 5
+  // Codes 1, 2 and 6 are checked before any node is read, in that order. Codes 3 and 4
   // then come from the first bad node in index order.
   function automatic logic [2:0] job_error(input window_t win, input logic [127:0] job, input int rows);
     int length;
@@ -122,12 +126,6 @@ package sga_model_pkg;
         return ERROR_ZERO_NODE;
       if (count > 4)
         return ERROR_PRED_COUNT;
-      for (int i = 0; i < count; i++) begin
-        int pred;
-        pred = node_pred(word, i);
-        if (pred >= node || node - pred > 127)
-          return ERROR_PRED_DISTANCE;
-      end
     end
     return ERROR_NONE;
   endfunction
@@ -144,6 +142,7 @@ package sga_model_pkg;
     int prev_e [MAX_ROWS];
     int cur_h [MAX_ROWS];
     int cur_e [MAX_ROWS];
+    int holder [SLOTS];
     logic [1:0] query [MAX_ROWS];
     int length;
     int first;
@@ -173,6 +172,10 @@ package sga_model_pkg;
     for (int r = 0; r < MAX_ROWS; r++)
       query[r] = job[2 * r +: 2];
 
+    // newest node of the job in each slot
+    foreach (holder[i])
+      holder[i] = -1;
+
     have_best = 0;
     best_score = 0;
     best_node = 0;
@@ -187,12 +190,14 @@ package sga_model_pkg;
       address = node_address(word);
       node_bases = node_length(word);
 
-      // entry column from predecessors inside the job
+      // Entry column from predecessors inside the job. Slot s names the most recent node
+      // of the job before this one whose own slot is s, and no such node means that the
+      // predecessor lies before the job.
       has_pred = 0;
       for (int i = 0; i < node_pred_count(word); i++) begin
         int pred;
-        pred = node_pred(word, i);
-        if (pred >= first) begin
+        pred = holder[node_pred_slot(word, i)];
+        if (pred >= 0) begin
           for (int r = 0; r < length; r++) begin
             int stored_e;
             widest_gap = max2(widest_gap, last_h[pred][r] - last_e[pred][r]);
@@ -262,6 +267,7 @@ package sga_model_pkg;
         last_h[node][r] = prev_h[r];
         last_e[node][r] = prev_e[r];
       end
+      holder[node_slot(word)] = node;
     end
 
     return pack_result(best_score, best_node, best_offset, ERROR_NONE, job_tag(job));

@@ -68,33 +68,158 @@ package sga_bench_pkg;
     return {4'(hop), op, register, data};
   endfunction
 
-  function automatic logic [63:0] node_word(int address, int length, int count, int pred0, int pred1,
-                                            int pred2, int pred3);
+  function automatic logic [63:0] node_word(int address, int length, int count);
     logic [63:0] word;
     word = '0;
     word[12:0] = 13'(address);
-    word[25:13] = 13'(length);
-    word[28:26] = 3'(count);
-    word[36:29] = 8'(pred0);
-    word[44:37] = 8'(pred1);
-    word[52:45] = 8'(pred2);
-    word[60:53] = 8'(pred3);
+    word[24:13] = 12'(length);
+    word[27:25] = 3'(count);
     return word;
   endfunction
 
-  // window under construction
+  // Window under construction. Nodes list their predecessors by index here, and
+  // assign_slots turns the indices into slots when the table words are written.
   window_t image;
   int image_nodes;
   int image_bases;
+  int image_pred [256][4];
+  int image_slot [256];
 
   function automatic void clear_image();
     for (int i = 0; i < 256; i++) begin
       image.table_word[i] = '0;
       image.base_word[i] = '0;
+      image_slot[i] = 0;
+      for (int p = 0; p < 4; p++)
+        image_pred[i][p] = 0;
     end
     image.valid = 1;
     image_nodes = 0;
     image_bases = 0;
+  endfunction
+
+  function automatic int pred_node(int node, int index);
+    return image_pred[node][index];
+  endfunction
+
+  function automatic int listed_count(int node);
+    int count;
+    count = node_pred_count(image.table_word[node]);
+    return (count > 4) ? 4 : count;
+  endfunction
+
+  // last node of the image that lists each node, or -1
+  function automatic void find_last_listers(output int last_lister [256]);
+    for (int node = 0; node < 256; node++)
+      last_lister[node] = -1;
+    for (int node = 0; node < image_nodes; node++)
+      for (int i = 0; i < listed_count(node); i++)
+        if (image_pred[node][i] >= 0 && image_pred[node][i] < node)
+          last_lister[image_pred[node][i]] = node;
+  endfunction
+
+  // Slots over the whole image, in index order: a node takes the lowest slot that no
+  // live node holds at its end. A node is live from its end until its last lister has
+  // ended, and one that no node lists is live at its own end alone, so the next node
+  // may take its slot. Returns the first node that finds every slot held, or -1 once
+  // every table word carries its slots. With force_full set, such a node takes slot 0
+  // all the same, to build a window that breaks the rules.
+  function automatic int assign_slots(bit force_full = 0);
+    int last_lister [256];
+    int owner [SLOTS];
+    int stuck;
+    find_last_listers(last_lister);
+    foreach (owner[s])
+      owner[s] = -1;
+    stuck = -1;
+
+    for (int node = 0; node < image_nodes; node++) begin
+      int slot;
+
+      // predecessors whose last lister this is, and an unlisted node just before it
+      for (int i = 0; i < listed_count(node); i++) begin
+        int pred;
+        pred = image_pred[node][i];
+        if (pred >= 0 && pred < node && last_lister[pred] == node && owner[image_slot[pred]] == pred)
+          owner[image_slot[pred]] = -1;
+      end
+      if (node > 0 && last_lister[node - 1] < 0 && owner[image_slot[node - 1]] == node - 1)
+        owner[image_slot[node - 1]] = -1;
+
+      slot = -1;
+      for (int s = SLOTS - 1; s >= 0; s--)
+        if (owner[s] < 0)
+          slot = s;
+      if (slot < 0 && stuck < 0)
+        stuck = node;
+      if (slot < 0 && !force_full)
+        return node;
+      if (slot < 0)
+        slot = 0;
+      owner[slot] = node;
+      image_slot[node] = slot;
+    end
+
+    for (int node = 0; node < image_nodes; node++)
+      write_slots(node);
+    return stuck;
+  endfunction
+
+  // whole image, to try a variant and return to it
+  typedef struct {
+    window_t win;
+    int nodes;
+    int bases;
+    int pred [256][4];
+    int slot [256];
+  } graph_t;
+
+  function automatic graph_t save_image();
+    graph_t graph;
+    graph.win = image;
+    graph.nodes = image_nodes;
+    graph.bases = image_bases;
+    graph.pred = image_pred;
+    graph.slot = image_slot;
+    return graph;
+  endfunction
+
+  function automatic void restore_image(graph_t graph);
+    image = graph.win;
+    image_nodes = graph.nodes;
+    image_bases = graph.bases;
+    image_pred = graph.pred;
+    image_slot = graph.slot;
+  endfunction
+
+  function automatic void write_slots(int node);
+    image.table_word[node][62:56] = 7'(image_slot[node]);
+    for (int i = 0; i < 4; i++)
+      if (i < listed_count(node) && image_pred[node][i] >= 0 && image_pred[node][i] < node)
+        image.table_word[node][28 + 7 * i +: 7] = 7'(image_slot[image_pred[node][i]]);
+      else
+        image.table_word[node][28 + 7 * i +: 7] = 7'd0;
+  endfunction
+
+  // Most live nodes at one node end of a range, by the same count.
+  function automatic int peak_live(int first, int last);
+    int last_lister [256];
+    int live;
+    int peak;
+    find_last_listers(last_lister);
+    live = 0;
+    peak = 0;
+    for (int node = first; node <= last; node++) begin
+      for (int pred = first; pred < node; pred++)
+        if (last_lister[pred] == node)
+          live--;
+      if (node > first && last_lister[node - 1] < 0)
+        live--;
+      live++;
+      if (live > peak)
+        peak = live;
+    end
+    return peak;
   endfunction
 
   function automatic logic [1:0] image_base(int address);
@@ -112,7 +237,11 @@ package sga_bench_pkg;
     node = image_nodes;
     if (node > 255 || image_bases + length > 8192)
       $error("graph window full at node %0d", node);
-    image.table_word[node] = node_word(image_bases, length, count, pred0, pred1, pred2, pred3);
+    image.table_word[node] = node_word(image_bases, length, count);
+    image_pred[node][0] = pred0;
+    image_pred[node][1] = pred1;
+    image_pred[node][2] = pred2;
+    image_pred[node][3] = pred3;
     for (int i = 0; i < length; i++)
       set_image_base(image_bases + i, random_base());
     image_bases += length;
@@ -179,6 +308,35 @@ package sga_bench_pkg;
     return add_node(join_length, 2, image_nodes - 1, early);
   endfunction
 
+  // Reference node R, then a branch of one-base nodes off it, each listing the one before,
+  // and a join on R and the branch's last node, so the join reaches back branch + 1 nodes.
+  function automatic int add_long_branch(int branch);
+    int reference;
+    reference = add_successor(random_range(6, 10));
+    void'(add_node(1, 1, reference));
+    for (int i = 1; i < branch; i++)
+      void'(add_successor(1));
+    return add_node(random_range(6, 10), 2, reference, image_nodes - 1);
+  endfunction
+
+  // As add_distance, with a 100-base node as the first filler.
+  function automatic int add_distance_past_long(int distance, int join_length);
+    int early;
+    early = add_successor(random_range(2, 6));
+    for (int i = 1; i < distance; i++)
+      void'(add_successor((i == 1) ? 100 : 1));
+    return add_node(join_length, 2, image_nodes - 1, early);
+  endfunction
+
+  function automatic void set_preds(int node, int count, int pred0 = 0, int pred1 = 0, int pred2 = 0,
+                                    int pred3 = 0);
+    image.table_word[node][27:25] = 3'(count);
+    image_pred[node][0] = pred0;
+    image_pred[node][1] = pred1;
+    image_pred[node][2] = pred2;
+    image_pred[node][3] = pred3;
+  endfunction
+
   // Nodes with three or four predecessors each, all old, packed as tightly as the
   // one-base-per-cycle rule allows (length equal to the predecessor count).
   function automatic void add_read_burst(int count, int slack);
@@ -241,14 +399,32 @@ package sga_bench_pkg;
                     ends[(alleles > 2) ? 2 : 0], ends[(alleles > 3) ? 3 : 0]);
   endfunction
 
+  // Three one-base alleles off a source and a three-base node after them, so that the
+  // join takes the alleles from end registers 2, 1 and 0. The picked allele has a base
+  // of its own and the other two share another, so that their scores at the join
+  // differ by about the match and mismatch scores.
+  function automatic int add_end_register_join(int pick);
+    int source;
+    int ends [3];
+    logic [1:0] base;
+    logic [1:0] other;
+    source = add_successor(random_range(6, 8));
+    base = random_base();
+    other = base + 2'(random_range(1, 3));
+    for (int a = 0; a < 3; a++) begin
+      ends[a] = add_node(1, 1, source);
+      set_image_base(node_address(image.table_word[ends[a]]), (a == pick) ? base : other);
+    end
+    void'(add_node(3, 1, source));
+    return add_node(random_range(3, 4), 3, ends[0], ends[1], ends[2]);
+  endfunction
+
   // A random successor of a node, or -1.
   function automatic int random_successor(int node);
     int choices [$];
-    for (int next = node + 1; next < image_nodes && next - node <= 127; next++) begin
-      logic [63:0] word;
-      word = image.table_word[next];
-      for (int i = 0; i < node_pred_count(word) && i < 4; i++)
-        if (node_pred(word, i) == node) begin
+    for (int next = node + 1; next < image_nodes; next++) begin
+      for (int i = 0; i < listed_count(next); i++)
+        if (pred_node(next, i) == node) begin
           choices.push_back(next);
           break;
         end
@@ -258,13 +434,15 @@ package sga_bench_pkg;
     return choices[random_range(0, choices.size() - 1)];
   endfunction
 
-  // Job that crosses from a random predecessor into the join at a random row. Rows up to
-  // the boundary row follow a path that ends with the predecessor, and the rows below
-  // follow the join and its successors, skipping up to two of the join's first bases
-  // so that the alignment opens a graph gap at the boundary. The query ends one to three
-  // rows below the boundary, so that a wrong merge reaches the result, and the node range
-  // covers only the path.
-  function automatic logic [127:0] boundary_job(int join_node, int rows);
+  // Job that crosses from a predecessor into the join at a row, each given or random.
+  // Rows up to the boundary row follow a path that ends with the predecessor, and the
+  // rows below follow the join and its successors, skipping the given number or up to
+  // two of the join's first bases so that the alignment opens a graph gap at the
+  // boundary. The query ends one to three rows below the boundary, so that a wrong
+  // merge reaches the result, and the node range covers only the path, reaching back
+  // at most the given number of nodes from the join.
+  function automatic logic [127:0] boundary_job(int join_node, int rows, int boundary_row = -1, int pick = -1,
+                                                int gap = -1, int reach = 40);
     logic [1:0] bases [$];
     logic [63:0] word;
     logic [63:0] query;
@@ -276,12 +454,12 @@ package sga_bench_pkg;
     int skip;
     int node;
     word = image.table_word[join_node];
-    bound = (join_node > 40) ? join_node - 40 : 0;
-    row = random_range(0, rows - 2);
+    bound = (join_node > reach) ? join_node - reach : 0;
+    row = (boundary_row < 0) ? random_range(0, rows - 2) : boundary_row;
     length = row + 2 + random_range(0, 2);
     if (length > rows)
       length = rows;
-    node = node_pred(word, random_range(0, node_pred_count(word) - 1));
+    node = pred_node(join_node, (pick < 0) ? random_range(0, node_pred_count(word) - 1) : pick);
     first = node;
     while (bases.size() < row + 1) begin
       logic [63:0] back;
@@ -290,9 +468,9 @@ package sga_bench_pkg;
       first = node;
       for (int i = node_length(back) - 1; i >= 0 && bases.size() < row + 1; i--)
         bases.push_front(image_base(node_address(back) + i));
-      for (int i = 0; i < node_pred_count(back) && i < 4; i++)
-        if (node_pred(back, i) >= bound)
-          choices.push_back(node_pred(back, i));
+      for (int i = 0; i < listed_count(node); i++)
+        if (pred_node(node, i) >= bound)
+          choices.push_back(pred_node(node, i));
       if (choices.size() == 0)
         break;
       node = choices[random_range(0, choices.size() - 1)];
@@ -303,6 +481,8 @@ package sga_bench_pkg;
     if (first < bound)
       first = bound;
     skip = (random_range(0, 1) == 0) ? 0 : random_range(1, 2);
+    if (gap >= 0)
+      skip = gap;
     node = join_node;
     last = join_node;
     while (bases.size() < length && node >= 0) begin
@@ -336,9 +516,9 @@ package sga_bench_pkg;
       word = image.table_word[node];
       for (int i = node_length(word) - 1; i >= 0; i--)
         path.push_front(image_base(node_address(word) + i));
-      for (int i = 0; i < node_pred_count(word) && i < 4; i++)
-        if (node_pred(word, i) >= first && node_pred(word, i) < node)
-          choices.push_back(node_pred(word, i));
+      for (int i = 0; i < listed_count(node); i++)
+        if (pred_node(node, i) >= first && pred_node(node, i) < node)
+          choices.push_back(pred_node(node, i));
       if (choices.size() == 0)
         break;
       node = choices[random_range(0, choices.size() - 1)];

@@ -1,12 +1,17 @@
 // Self-checking top-level testbench of sga
 `timescale 1ns/1ps
 
+`ifndef SGA_ROWS
+`define SGA_ROWS 24
+`endif
+
 module sga_tb;
 
   import sga_model_pkg::*;
   import sga_bench_pkg::*;
 
-  localparam int ROWS = 24;
+  // row count of the level under test, as the RTL takes it
+  localparam int ROWS = `SGA_ROWS;
   localparam int RESET_ACTS = 4;
   localparam real RING_HALF_NS = 5.0;
   localparam int STALL_LIMIT = 20000;
@@ -692,8 +697,18 @@ module sga_tb;
     return cfg;
   endfunction
 
-  // Loads the image: table words, then base words, first and last flags on the ends.
+  // Loads the image: table words with their slots, then base words, first and last flags
+  // on the ends.
   task automatic load_image();
+    int stuck;
+    stuck = assign_slots();
+    if (stuck >= 0)
+      fail($sformatf("graph builder: no free slot at node %0d, the window must be split", stuck));
+    load_words();
+  endtask
+
+  // the image's words as they stand, slots included
+  task automatic load_words();
     int words;
     int total;
     int index;
@@ -710,6 +725,19 @@ module sga_tb;
       beat_pending.push_back(load_beat(image.base_word[word], word, 1, index == 0, index == total - 1));
       index++;
     end
+  endtask
+
+  // A partial load of the table words that differ from the loaded window.
+  task automatic load_changed_words();
+    int changed [$];
+    for (int node = 0; node < image_nodes; node++)
+      if (image.table_word[node] !== mirror.table_word[node])
+        changed.push_back(node);
+    foreach (changed[i])
+      beat_pending.push_back(load_beat(image.table_word[changed[i]], changed[i], 0, i == 0,
+                                       i == changed.size() - 1));
+    if (trace)
+      $display("%0.3f ns: partial load of %0d table words", $realtime, changed.size());
   endtask
 
   task automatic load_image_and_wait();
@@ -900,9 +928,10 @@ module sga_tb;
     wait_jobs_done();
     wait_cycles(50);
 
-    $display("checked %0d results (errors by code: 0:%0d 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d 6:%0d), %0d jobs, %0d beats (%0d discarded)",
+    $display("checked %0d results (errors by code: 0:%0d 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d 6:%0d 7:%0d), %0d jobs, %0d beats (%0d discarded)",
              results_checked, error_results[0], error_results[1], error_results[2], error_results[3],
-             error_results[4], error_results[5], error_results[6], jobs_taken, beats_taken, beats_discarded);
+             error_results[4], error_results[5], error_results[6], error_results[7], jobs_taken, beats_taken,
+             beats_discarded);
     if (expected.size() != 0)
       fail($sformatf("%0d results missing at the end", expected.size()));
     if (error_count == 0)

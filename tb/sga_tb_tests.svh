@@ -180,7 +180,145 @@
     $display("FIGURE predecessor_bases_per_cycle %0.4f", rate);
     if (rate < 0.99)
       fail($sformatf("predecessor streams ran at %f bases per cycle, below 0.99", rate));
+    test_far_predecessors();
     test_boundaries();
+  endtask
+
+  // Column slots over long distances, one window each: branches of 200, 127, 128, 129
+  // and 254 nodes beside a reference node, so that joins reach back 128 to 255 nodes,
+  // with the short structures of the slot review beside them, and 128 live nodes with
+  // an unlisted node among them.
+  task automatic test_far_predecessors();
+    int branches [5] = '{200, 127, 128, 129, 254};
+    foreach (branches[b]) begin
+      int first_join;
+      int a2;
+      int b1;
+      clear_image();
+      if (branches[b] < 254) begin
+        void'(add_node(6, 0));
+        add_chain(2, 4, 8);
+      end
+      first_join = add_long_branch(branches[b]);
+      if (branches[b] < 254)
+        add_chain(2, 3, 6);
+      case (b)
+        0: begin
+          slot_review_structures(a2, b1);
+          add_chain(3, 4, 8);
+        end
+        1: begin
+          for (int distance = 13; distance <= 17; distance++)
+            void'(add_distance(distance, 1, 2));
+          duplicate_structures();
+          add_chain(3, 4, 8);
+        end
+        2: begin
+          foreach (past_long_distances[i])
+            void'(add_distance_past_long(past_long_distances[i], random_range(2, 4)));
+          add_chain(3, 4, 8);
+        end
+        3: begin
+          add_read_burst(6, 1);
+          add_chain(3, 4, 8);
+        end
+        default: ;
+      endcase
+      load_image_and_wait();
+      $display("far predecessors: branch of %0d nodes, join %0d reaches back %0d nodes, %0d nodes, %0d bases, %0d live at most",
+               branches[b], first_join, branches[b] + 1, image_nodes, image_bases, peak_live(0, image_nodes - 1));
+      far_jobs(first_join, branches[b]);
+      structure_jobs(first_join + 1);
+      if (b == 0) begin
+        send_job(image_job(a2, b1 + 3, ROWS, 1));
+        send_job(image_job(b1, b1 + 3, ROWS, 1));
+        send_job(image_job(a2 - 2, b1 + 3, ROWS, 1));
+        wait_jobs_done();
+      end
+    end
+
+    // 127 listed nodes, an unlisted one and one more listed node: 128 live at most
+    build_wide_image(127, 1, 1);
+    load_image_and_wait();
+    $display("far predecessors: wide window of %0d nodes, %0d live at most", image_nodes,
+             peak_live(0, image_nodes - 1));
+    wide_jobs(3);
+  endtask
+
+  int past_long_distances [4] = '{2, 3, 7, 16};
+
+  // Jobs across a long branch: crossing from the reference node at given rows, along
+  // random paths, from inside the branch and from its first node, so that the reference
+  // node lies before the job, and one-base and full-length jobs back to back over
+  // different ranges of the branch.
+  task automatic far_jobs(int join_node, int branch);
+    int reference;
+    int lead;
+    int tail;
+    reference = join_node - branch - 1;
+    lead = (reference > 0) ? reference - 1 : 0;
+    tail = (join_node + 2 < image_nodes) ? join_node + 2 : image_nodes - 1;
+    for (int i = 0; i < 4; i++)
+      send_job(boundary_job(join_node, ROWS, random_range(ROWS / 2, ROWS - 2), 0, i % 2, 255));
+    send_job(image_job(lead, tail, ROWS, 1));
+    send_job(image_job(reference, join_node, ROWS, 0));
+    send_job(image_job(reference + branch / 2, tail, ROWS, 1));
+    send_job(image_job(reference + 1, tail, ROWS, 1));
+    for (int i = 0; i < 3; i++) begin
+      send_job(image_job(reference + random_range(1, branch / 2), reference + random_range(branch / 2 + 1, branch),
+                         1, 0));
+      send_job(image_job(lead + random_range(0, reference - lead), tail, ROWS, 1));
+      send_job(image_job(join_node, join_node, 1, 0));
+      send_job(image_job(join_node - random_range(1, 20), tail, ROWS, 1));
+    end
+    wait_jobs_done();
+  endtask
+
+  // Jobs over each structure after the given node, from its start and from one node in.
+  task automatic structure_jobs(int start);
+    int first;
+    first = start;
+    while (first + 4 < image_nodes) begin
+      int last;
+      last = range_end(first, random_range(16, 40));
+      send_job(image_job(first, last, ROWS, random_range(0, 2)));
+      send_job(image_job(first + 1, last, ROWS, 1));
+      first = last + 1;
+    end
+    wait_jobs_done();
+  endtask
+
+  // The short cases of the slot review: S (slot 0), A1 on S, A2 on A1 taking its slot,
+  // B1 on S taking its slot and J on A2 and B1, crossed from A2 and from B1; one-base
+  // and eight-base alleles whose join frees four slots at once; and a join that frees
+  // two slots, which the next two nodes take.
+  task automatic slot_review_structures(output int a2, output int b1);
+    int source;
+    int a1;
+    source = add_successor(4);
+    a1 = add_node(3, 1, source);
+    a2 = add_node(3, 1, a1);
+    b1 = add_node(3, 1, source);
+    void'(add_node(4, 2, a2, b1));
+    add_chain(2, 3, 5);
+    void'(add_bubble(4, 1, 1, 1, 0));
+    add_chain(2, 3, 5);
+    void'(add_bubble(4, 8, 8, 4, 0));
+    add_chain(1, 3, 5);
+    void'(add_bubble(2, 8, 10, 2, 0));
+    add_chain(3, 1, 2);
+  endtask
+
+  // Predecessors listed twice and four times, and twice each.
+  task automatic duplicate_structures();
+    int source;
+    source = add_successor(5);
+    void'(add_node(3, 2, source, source));
+    source = add_successor(6);
+    void'(add_node(4, 4, source, source, source, source));
+    source = add_successor(4);
+    void'(add_node(5, 1, source));
+    void'(add_node(4, 4, source, source + 1, source, source + 1));
   endtask
 
   // Joins crossed at every row from every predecessor source, with tied and nearly tied
@@ -197,6 +335,7 @@
 
   task automatic test_boundaries();
     int joins [$];
+    int picks [$];
     score_config_t sets [4];
     build_boundary_image(joins);
     load_image_and_wait();
@@ -210,7 +349,62 @@
         send_job(boundary_job(joins[random_range(1, joins.size() - 1)], ROWS));
       wait_jobs_done();
     end
+
     $display("boundaries: %0d joins, %0d nodes, %0d bases", joins.size(), image_nodes, image_bases);
+
+    // Rows 14 to 22 row by row, where the last row groups merge, first over joins whose
+    // three alleles come from the end registers and differ by about the match and
+    // mismatch scores, crossed from the allele that matches the query.
+    build_lower_image(joins, picks, 1);
+    load_image_and_wait();
+    sets[2] = make_config(1, 1, 1, 1);
+    lower_boundaries(joins, picks, sets, 0);
+    $display("boundaries: %0d joins on end registers, %0d nodes, %0d bases", joins.size(), image_nodes,
+             image_bases);
+
+    // Then bubbles of unlike alleles, crossed from the oldest allele, which comes from
+    // the column store, with a one-base graph gap at the boundary. A large match score
+    // against cheap gaps makes that gap the best path.
+    build_lower_image(joins, picks, 0);
+    load_image_and_wait();
+    sets[0] = make_config(4, 4, 1, 1);
+    sets[1] = make_config(3, 2, 1, 1);
+    sets[2] = make_config(5, 5, 2, 1);
+    lower_boundaries(joins, picks, sets, 1);
+    $display("boundaries: %0d joins of unlike alleles, %0d nodes, %0d bases", joins.size(), image_nodes,
+             image_bases);
+  endtask
+
+  task automatic lower_boundaries(int joins [$], int picks [$], score_config_t sets [4], int gap);
+    int last_row;
+    last_row = (ROWS - 2 < 22) ? ROWS - 2 : 22;
+    for (int s = 0; s < 3; s++) begin
+      apply_config(sets[s]);
+      for (int row = 14; row <= last_row; row++)
+        for (int i = 0; i < 8; i++) begin
+          int pick;
+          pick = random_range(0, joins.size() - 1);
+          send_job(boundary_job(joins[pick], ROWS, row, picks[pick], gap));
+        end
+      wait_jobs_done();
+    end
+  endtask
+
+  task automatic build_lower_image(output int joins [$], output int picks [$], input bit end_registers);
+    clear_image();
+    void'(add_node(6, 0));
+    joins.delete();
+    picks.delete();
+    while (image_nodes < 200 && image_bases < 1800) begin
+      if (end_registers) begin
+        picks.push_back(joins.size() % 3);
+        joins.push_back(add_end_register_join(picks[picks.size() - 1]));
+      end else begin
+        picks.push_back(0);
+        joins.push_back(add_bubble(random_range(3, 4), 6, 12, random_range(4, 8), 0));
+      end
+    end
+    add_chain(4, 4, 10);
   endtask
 
   function automatic int range_bases_total(logic [127:0] jobs [$]);
@@ -229,6 +423,8 @@
 
   task automatic test_resets();
     logic [127:0] probes [$];
+    int short_nodes [$];
+    graph_t workload;
     score_config_t cfg;
     logic [7:0] value;
     int previous;
@@ -249,6 +445,41 @@
     if (error_results[ERROR_WINDOW] < 3)
       fail("jobs after a compute reset did not return error 6");
     reload_one_beat(0);
+    send_probes(probes);
+    wait_jobs_done();
+
+    // Compute reset while the results of one-base to three-base jobs fill the result
+    // chain, held long enough for the chain to shift by more than a row group.
+    for (int node = 0; node < image_nodes; node++)
+      if (node_length(image.table_word[node]) <= 3)
+        short_nodes.push_back(node);
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 40; i++) begin
+        int node;
+        node = short_nodes[random_range(0, short_nodes.size() - 1)];
+        send_job(image_job(node, node, ROWS, 1));
+      end
+      wait_results(2 + 5 * k);
+      compute_reset(13 + 5 * k);
+      reload_one_beat(0);
+      send_probes(probes);
+      wait_jobs_done();
+    end
+
+    // Compute reset in the middle of a job over 128 live nodes, with about 80 slots
+    // held, then that job and others again.
+    workload = save_image();
+    build_wide_image(128, 0);
+    load_image_and_wait();
+    send_job(image_job(0, image_nodes - 1, ROWS, 1));
+    while (job_pending.size() != 0 || job_valid)
+      @(posedge clk);
+    wait_cycles(90);
+    compute_reset(8);
+    reload_one_beat(0);
+    wide_jobs(2);
+    restore_image(workload);
+    load_image_and_wait();
     send_probes(probes);
     wait_jobs_done();
 
@@ -421,27 +652,61 @@
     load_image();
     stream_jobs(6, 20, 40, ROWS);
     wait_jobs_done();
+    test_partial_loads();
   endtask
 
-  // R6: every bad input between good jobs
+  // Node 90 is last listed by node 120, and a later node takes its slot. A partial load
+  // then makes node 150 list node 90 too: first as one word that names node 90 by its
+  // old slot, which breaks the slot rules and is aligned by the block's resolution, and
+  // then done right, with every node that took the slot meanwhile moved.
+  task automatic test_partial_loads();
+    int changed;
+    clear_image();
+    add_chain(170, 1, 2);
+    set_preds(120, 2, 119, 90);
+    load_image_and_wait();
+    for (int i = 0; i < 3; i++)
+      send_job(image_job(random_range(80, 90), random_range(150, 160), ROWS, 1));
+    wait_jobs_done();
+
+    image.table_word[150][27:25] = 3'd2;
+    image.table_word[150][35 +: 7] = 7'(image_slot[90]);
+    load_changed_words();
+    for (int i = 0; i < 3; i++)
+      send_job(image_job(random_range(80, 90), random_range(150, 160), ROWS, 1));
+    wait_jobs_done();
+
+    set_preds(150, 2, 149, 90);
+    void'(assign_slots());
+    changed = 0;
+    for (int node = 0; node < image_nodes; node++)
+      if (image.table_word[node] !== mirror.table_word[node])
+        changed++;
+    $display("partial load: node 150 lists node 90, %0d table words rewritten", changed);
+    load_changed_words();
+    for (int i = 0; i < 3; i++)
+      send_job(image_job(random_range(80, 90), random_range(150, 160), ROWS, 1));
+    send_job(image_job(91, 160, ROWS, 1));
+    wait_jobs_done();
+  endtask
+
+  // R6: every bad input between good jobs, and windows that break the slot rules
   task automatic test_errors();
     int zero_node;
     int count_node [3];
-    int self_node;
-    int ahead_node;
     int far_node;
-    int edge_node;
     int zero_count_node;
-    int count_ahead_node;
+    int count_zero_node;
+    int lone;
+    int stuck;
     int counted [8];
     logic [127:0] good [$];
+    graph_t refused;
 
     clear_image();
     add_chain(130, 1, 3);
-    edge_node = add_node(3, 2, image_nodes - 1, image_nodes - 127);
-    void'(add_successor(3));
-    far_node = add_node(3, 2, image_nodes - 1, image_nodes - 128);
-    void'(add_node(3, 1, far_node - 1));
+    far_node = add_node(3, 3, image_nodes - 1, image_nodes - 127, image_nodes - 128);
+    void'(add_node(3, 2, far_node - 1, far_node - 129));
     add_chain(8, 2, 4);
     zero_node = add_node(0, 1, image_nodes - 1);
     void'(add_node(3, 1, zero_node - 1));
@@ -450,14 +715,11 @@
       count_node[i] = add_node(4, 5 + i, image_nodes - 1, image_nodes - 1, image_nodes - 1, image_nodes - 1);
       void'(add_node(3, 1, count_node[i] - 1));
     end
-    self_node = add_node(3, 1, image_nodes);
-    void'(add_node(3, 1, self_node - 1));
-    ahead_node = add_node(3, 2, image_nodes - 1, image_nodes + 1);
-    void'(add_successor(3));
     add_chain(6, 2, 5);
-    zero_count_node = add_node(0, 6, image_nodes - 1, image_nodes);
+    zero_count_node = add_node(0, 6, image_nodes - 1, image_nodes - 2);
     void'(add_node(3, 1, zero_count_node - 1));
-    count_ahead_node = add_node(3, 5, image_nodes - 1, image_nodes + 1);
+    count_zero_node = add_node(3, 5, image_nodes - 1, image_nodes - 2);
+    void'(add_node(0, 1, count_zero_node));
     void'(add_successor(3));
 
     apply_config(make_config(2, 4, 4, 2));
@@ -493,21 +755,16 @@
       send_job(good[i]);
     end
 
-    // a predecessor on or after its node, and one 128 back
-    send_job(job_word(random_query(), ROWS, self_node - 1, self_node + 1, 16'h0500));
+    // Predecessors 127, 128 and 129 back are legal, inside and outside the job, and so
+    // is a job that reaches back over all of them.
+    send_job(image_job(far_node - 128, far_node + 1, ROWS, 2));
+    send_job(image_job(far_node - 127, far_node + 1, ROWS, 2));
     send_job(good[7]);
-    send_job(job_word(random_query(), ROWS, ahead_node, ahead_node + 1, 16'h0501));
-    send_job(job_word(random_query(), ROWS, far_node - 1, far_node + 1, 16'h0502));
-    send_job(good[0]);
-    send_job(job_word(random_query(), ROWS, far_node - 128, far_node, 16'h0503));
-    send_job(good[1]);
-
-    // a predecessor exactly 127 back is legal, inside and outside the job
-    send_job(image_job(edge_node - 127, edge_node + 1, ROWS, 2));
-    send_job(image_job(edge_node - 2, edge_node + 1, ROWS, 2));
+    send_job(image_job(far_node - 129, far_node + 1, ROWS, 2));
+    send_job(image_job(far_node - 2, far_node + 1, ROWS, 2));
+    send_job(image_job(0, far_node + 1, ROWS, 1));
     wait_jobs_done();
-    if (error_results[1] != 3 || error_results[2] != 2 || error_results[3] != 3 || error_results[4] != 3 ||
-        error_results[5] != 4)
+    if (error_results[1] != 3 || error_results[2] != 2 || error_results[3] != 3 || error_results[4] != 3)
       fail("the error codes seen differ from the bad jobs sent");
 
     // two faults in one job
@@ -518,16 +775,29 @@
     send_job(job_word(random_query(), ROWS, zero_node, zero_node - 1, 16'h0602));
     send_job(job_word(random_query(), ROWS, zero_count_node, zero_count_node + 1, 16'h0603));
     send_job(good[3]);
-    send_job(job_word(random_query(), ROWS, count_ahead_node - 1, count_ahead_node + 1, 16'h0604));
-    send_job(job_word(random_query(), ROWS, ahead_node, zero_count_node, 16'h0605));
-    send_job(job_word(random_query(), ROWS, zero_node, self_node + 1, 16'h0606));
-    send_job(job_word(random_query(), ROWS, count_node[0], ahead_node, 16'h0607));
+    send_job(job_word(random_query(), ROWS, count_zero_node - 1, count_zero_node + 1, 16'h0604));
+    send_job(job_word(random_query(), ROWS, zero_node, count_node[0], 16'h0605));
+    send_job(job_word(random_query(), ROWS, count_node[2], zero_count_node, 16'h0606));
     send_job(good[4]);
     wait_jobs_done();
     if (error_results[1] - counted[1] != 2 || error_results[2] - counted[2] != 1 ||
-        error_results[3] - counted[3] != 2 || error_results[4] - counted[4] != 2 ||
-        error_results[5] - counted[5] != 1)
+        error_results[3] - counted[3] != 2 || error_results[4] - counted[4] != 2)
       fail("jobs with two faults did not return the code of the earlier check");
+
+    // Slots that break the window rules are aligned by the block's resolution: a slot
+    // that no node of the job holds, the node's own slot, and a predecessor slot that
+    // names a node after the listed one. Only the score and place may change.
+    counted = error_results;
+    bad_slot_words(far_node);
+    load_changed_words();
+    wait_jobs_done();
+    send_job(image_job(far_node - 20, far_node + 9, ROWS, 1));
+    send_job(image_job(far_node - 4, far_node + 9, ROWS, 1));
+    send_job(good[5]);
+    send_job(image_job(far_node - 129, far_node + 9, ROWS, 1));
+    wait_jobs_done();
+    if (error_results[0] - counted[0] != 4)
+      fail("a window that breaks the slot rules changed an error code");
 
     // no valid window, alone and with a second fault
     compute_reset(8);
@@ -537,19 +807,116 @@
     send_job(job_word(random_query(), 0, 10, 20, 16'h0610));
     send_job(job_word(random_query(), ROWS, 50, 49, 16'h0611));
     send_job(job_word(random_query(), ROWS, zero_node, zero_node + 1, 16'h0612));
-    send_job(job_word(random_query(), ROWS, count_ahead_node, count_ahead_node, 16'h0613));
-    send_job(job_word(random_query(), ROWS, self_node, self_node, 16'h0614));
+    send_job(job_word(random_query(), ROWS, count_node[1], count_node[1], 16'h0613));
     wait_jobs_done();
     if (error_results[1] - counted[1] != 1 || error_results[2] - counted[2] != 1 ||
-        error_results[ERROR_WINDOW] - counted[ERROR_WINDOW] != 5)
+        error_results[ERROR_WINDOW] - counted[ERROR_WINDOW] != 4)
       fail("jobs without a valid window did not return error 6, or 1 and 2 ahead of it");
     reload_one_beat(0);
     send_job(good[2]);
     send_job(good[3]);
     wait_jobs_done();
-    if (error_results[ERROR_WINDOW] - counted[ERROR_WINDOW] != 5)
+    if (error_results[ERROR_WINDOW] - counted[ERROR_WINDOW] != 4)
       fail("jobs after the window reload returned error 6");
+
+    // One-base nodes 0 to 127, each listed once by the joins after node 128, which no
+    // node lists. Node 128 would be the 129th live node, so the builder refuses the
+    // window and splits it in two.
+    build_wide_image(128, 1);
+    lone = 128;
+    stuck = assign_slots();
+    $display("graph builder: %0d live at node %0d, window refused", peak_live(0, image_nodes - 1), stuck);
+    if (stuck != lone)
+      fail($sformatf("graph builder refused the wide window at node %0d, not %0d", stuck, lone));
+    refused = save_image();
+
+    // the split: nodes 0 to 128 alone, where no node is listed, and the rest without node 128
+    image_nodes = lone + 1;
+    load_image_and_wait();
+    send_job(image_job(0, lone, ROWS, 1));
+    send_job(image_job(lone, lone, ROWS, 0));
+    wait_jobs_done();
+    restore_image(refused);
+    remove_node(lone);
+    $display("graph builder: split off node %0d, %0d live at most", lone, peak_live(0, image_nodes - 1));
+    load_image_and_wait();
+    wide_jobs(4);
+
+    // The refused window written anyway, with node 128 given slot 0 while node 0 holds
+    // it. The joins that list slot 0 then take node 128, which the model resolves alike.
+    restore_image(refused);
+    counted = error_results;
+    stuck = assign_slots(1);
+    $display("graph builder: wide window forced, node %0d shares slot %0d with node 0", lone, image_slot[lone]);
+    load_words();
+    wait_jobs_done();
+    wide_jobs(4);
+    if (error_results[0] - counted[0] != 4)
+      fail("the forced wide window changed an error code");
   endtask
+
+  // Predecessor slots that break the rules, written into a few nodes after the node
+  // given. The words are rewritten by hand after the builder has given its slots.
+  function automatic void bad_slot_words(int node);
+    int unused;
+    bit used [SLOTS];
+    foreach (used[s])
+      used[s] = 0;
+    for (int n = 0; n < image_nodes; n++)
+      used[image_slot[n]] = 1;
+    unused = -1;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (!used[s])
+        unused = s;
+    if (unused < 0)
+      unused = 127;
+    image.table_word[node + 2][28 +: 7] = 7'(unused);
+    image.table_word[node + 4][27:25] = 3'd2;
+    image.table_word[node + 4][35 +: 7] = 7'(image_slot[node + 4]);
+    image.table_word[node + 6][27:25] = 3'd2;
+    image.table_word[node + 6][35 +: 7] = 7'(image_slot[node + 9]);
+  endfunction
+
+  // Wide window: source-free one-base nodes 0 to width - 1, then the given number of
+  // unlisted nodes and of further wide nodes, then joins of four over the wide nodes
+  // until one is left, and a tail.
+  task automatic build_wide_image(int width, int unlisted, int after = 0);
+    int ends [$];
+    clear_image();
+    for (int i = 0; i < width; i++)
+      ends.push_back(add_node(1, 0));
+    for (int i = 0; i < unlisted; i++)
+      void'(add_node(2, 0));
+    for (int i = 0; i < after; i++)
+      ends.push_back(add_node(1, 0));
+    while (ends.size() > 1) begin
+      int pick [4];
+      int count;
+      count = (ends.size() >= 4) ? 4 : ends.size();
+      for (int p = 0; p < 4; p++)
+        pick[p] = (p < count) ? ends[p] : ends[0];
+      for (int p = 0; p < count; p++)
+        void'(ends.pop_front());
+      ends.push_back(add_node(random_range(1, 3), count, pick[0], pick[1], pick[2], pick[3]));
+    end
+    add_chain(3, 2, 4);
+  endtask
+
+  task automatic wide_jobs(int count);
+    for (int i = 0; i < count; i++)
+      send_job(image_job(0, image_nodes - 1 - random_range(0, 2), ROWS, random_range(0, 2)));
+    wait_jobs_done();
+  endtask
+
+  // Removes a node from the image, shifting the later ones down by one.
+  function automatic void remove_node(int node);
+    for (int n = node; n < image_nodes - 1; n++) begin
+      image.table_word[n] = image.table_word[n + 1];
+      for (int i = 0; i < 4; i++)
+        image_pred[n][i] = (image_pred[n + 1][i] > node) ? image_pred[n + 1][i] - 1 : image_pred[n + 1][i];
+    end
+    image_nodes--;
+  endfunction
 
   // R12: mixed query lengths over windows of one to seven bases, with backpressure
   task automatic test_mixed();
@@ -589,6 +956,29 @@
     $display("FIGURE short_bases_per_cycle %0.4f", rate);
     if (rate < 0.99)
       fail($sformatf("short windows ran at %0.4f bases per cycle, below 0.99", rate));
+
+    // Every node lists the two before it, so a job that starts at node k has node k + 1
+    // list node k - 1, which lies before the job while its slot is held by nodes of
+    // the job before. One-base and full-length jobs over overlapping ranges follow each
+    // other back to back, in both orders.
+    clear_image();
+    void'(add_node(3, 0));
+    void'(add_successor(2));
+    while (image_nodes < 120)
+      void'(add_node(random_range(2, 3), 2, image_nodes - 1, image_nodes - 2));
+    load_image_and_wait();
+    send_job(image_job(10, 60, 1, 0));
+    send_job(image_job(40, 60, ROWS, 1));
+    send_job(image_job(40, 60, ROWS, 1));
+    send_job(image_job(10, 60, 1, 0));
+    send_job(image_job(40, 60, 1, 0));
+    send_job(image_job(10, 60, ROWS, 1));
+    for (int i = 0; i < 24; i++) begin
+      int first;
+      first = random_range(2, 100);
+      send_job(image_job(first, first + random_range(0, 15), (i % 2 == 0) ? 1 : ROWS, random_range(0, 2)));
+    end
+    wait_jobs_done();
   endtask
 
   // Jobs over one to seven bases each. Every node of the short image has no more
@@ -765,6 +1155,15 @@
     stream_jobs(4, 24, 40, ROWS);
     wait_jobs_done();
 
+    // a commit while long jobs are in the array, each job scored with one set
+    stream_jobs(8, 50, 70, ROWS);
+    wait_results(1);
+    stage_config(random_config());
+    ring_send(ring_flit(0, OP_COMMIT, 2'd0, 8'h00));
+    stream_jobs(4, 24, 40, ROWS);
+    wait_config_idle();
+    wait_jobs_done();
+
     // a second commit during the handshake
     cfg[0] = random_config();
     cfg[1] = random_config();
@@ -842,8 +1241,13 @@
   // random traffic with commits, reloads and resets
   task automatic test_random();
     int event_kind;
-    build_workload_image(150);
-    for (int i = 0; i < 4; i++)
+    int far_join;
+    int branch;
+    build_workload_image(60);
+    branch = random_range(120, 135);
+    far_join = add_long_branch(branch);
+    add_chain(2, 3, 8);
+    for (int i = 0; i < 2; i++)
       add_read_burst(4, 1);
     load_image_and_wait();
     apply_config(random_config());
@@ -855,6 +1259,8 @@
           0: send_job(job_word(random_query(), random_range(0, 1) ? 0 : random_range(ROWS + 1, 63), 5, 9,
                                16'(random_word())));
           1: send_job(job_word(random_query(), ROWS, 9, 5, 16'(random_word())));
+          2: send_job(image_job(far_join - branch - random_range(1, 3), far_join + random_range(0, 2),
+                                random_range(1, ROWS), random_range(0, 3)));
           default: send_job(random_image_job(1, 50, random_range(1, ROWS)));
         endcase
       end

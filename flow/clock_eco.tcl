@@ -1,7 +1,9 @@
-# Clock leaves of the routed sga moved to their flops
+# Clock leaves of the routed sga moved to their flops, and late gated port
+# branches hung earlier
 source flow/corners.tcl
 source flow/router_report.tcl
 source flow/clock_slew.tcl
+source flow/port_skew.tcl
 load_corners 5_route.odb {slow fast typical}
 
 set block [ord::get_db_block]
@@ -53,6 +55,34 @@ foreach inst [$block getInsts] {
   lappend moves [list $inst [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $slew [llength $sinks]]
 }
 
+# Late gated port branches
+# Sign-off holds every port register's clock within 58.8 ps of the mean at
+# SS. The tree stage hangs late free port registers on earlier leaves, but a
+# register behind a clock gate has no earlier level of its own. In run r26
+# the two job-queue entries, whose gates sit at the end of a chain of delay
+# stages, ended 61.8 ps after the mean. Such a gate's clock input moves up
+# that chain, stage by stage, until the branch's latest port register should
+# come within PORT_SKEW_TARGET of the mean.
+set target $::env(PORT_SKEW_TARGET)
+lassign [late_port_gates $target] late_gates late_free
+set rehung {}
+dict for {gate offset} $late_gates {
+  set clock_pin "[$gate getName]/CLK"
+  set now [pin_arrival $clock_pin slow]
+  set old_net [[$gate findITerm CLK] getNet]
+  lassign [earlier_gate_net $gate [expr {$now - ($offset - $target)}]] net estimate
+  if {$net eq $old_net} {
+    result "gate [$gate getName] stays, its port registers [format %.1f $offset] ps after the mean at SS with no earlier stage"
+    continue
+  }
+  lappend rehung [list $gate $old_net $net]
+  result "gate [$gate getName] moves from [$old_net getName] to [$net getName], its clock from\
+    [format %.1f $now] to about [format %.1f $estimate] ps at SS, port registers [format %.1f $offset] ps after the mean"
+}
+if {$late_free > 0} {
+  result "$late_free free port registers more than $target ps after the mean at SS, left to the tree stage"
+}
+
 # The incremental router keeps every wire that the change leaves alone.
 global_route -start_incremental
 
@@ -78,6 +108,14 @@ foreach move $moves {
 }
 if {[llength $moves] == 0} {
   result "no leaf drives a flop with more than $::flop_clock_slew_limit ps of clock slew at TT"
+}
+foreach entry $rehung {
+  lassign $entry gate old_net net
+  set clock [$gate findITerm CLK]
+  $clock disconnect
+  $clock connect $net
+  dict set touched [$old_net getName] $old_net
+  dict set touched [$net getName] $net
 }
 
 # Only the moved leaves are legalised, with two sites of space on either
@@ -149,4 +187,8 @@ foreach corner {slow fast typical} {
 }
 report_corners 5_clock_eco
 report_clock_tree 5_clock_eco
+lassign [late_port_gates $target] late_gates late_free
+dict for {gate offset} $late_gates {
+  result "5_clock_eco gated port registers of [$gate getName] still [format %.1f $offset] ps after the mean at SS"
+}
 flop_clock_slew 5_clock_eco 1

@@ -250,7 +250,7 @@ $(eval $(call late_stage,5_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/r
 # The tree builder can leave a leaf buffer far from its flops (run r22): such
 # leaves move to their flops and are routed again, on the routed database,
 # and the stage writes the parasitics of its wires.
-$(eval $(call late_stage,5_clock_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/clock_eco.tcl flow/clock_slew.tcl flow/router_report.tcl,flow/clock_eco.tcl))
+$(eval $(call late_stage,5_clock_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/clock_eco.tcl flow/clock_slew.tcl flow/port_skew.tcl flow/router_report.tcl,flow/clock_eco.tcl))
 $(BUILD)/5_clock_eco.odb: $(TYPICAL_CELL_LIBS)
 
 $(BUILD)/5_clock_eco.spef: $(BUILD)/5_clock_eco.odb

@@ -463,6 +463,25 @@ as it still does, and reported its slack from that session, in which every
 port edge was ideal. The slack is now reported after the constraints are
 read again whole. The models themselves did not change.
 
+Graph windows
+-------------
+
+The graph builder, in the chip's software, writes each window as the
+interface's node-table words and base words. From release 1.2 it also gives
+every node a column slot and names predecessors by slot. One pass over the
+window in index order does it. First note each node's last lister, the
+highest-index node that lists it. Then, at each node *n*, free the slots of
+the predecessors whose last lister is *n*, give *n* the lowest free slot, and
+keep that slot taken if some later node lists *n*. A window that runs out of
+the 128 slots must be split. For example, a branch of 200 one-base nodes
+beside one reference node takes two slots, whatever its length, while a
+window in which 129 ended nodes wait at once for their last lister cannot
+fit.
+
+The builder must also split nodes with more than four predecessors or more
+than 4,095 bases, keep a window within 256 nodes and 8,192 bases, and, after
+a partial load, keep the slot rules true for the whole table as it stands.
+
 Known limits
 ------------
 
@@ -471,9 +490,19 @@ Known limits
 
    * - Limit
      - Reason
-   * - A predecessor must lie at most 127 nodes before its node, or the job
-       returns error 5.
-     - The column store slot is the node index modulo 128.
+   * - The graph builder gives every node a column slot and names each
+       predecessor by its slot. At most 128 nodes of a window may be live at
+       once (interface, Graph window), so a window with more must be split.
+       Predecessors may lie at any distance.
+     - The eight column stores hold 128 last columns each, and the block
+       keeps no map from node to slot. The count is over the window, not
+       the job, so a window may need a split where no job on it needs 128
+       slots.
+   * - A slot that breaks the rules is not detected. It changes the score,
+       node and offset of the jobs that meet it, never their error code or
+       the number and order of results.
+     - The block resolves a slot to its newest holder in the job and has no
+       record of lifetimes.
    * - A query has at most 24 bases, or the job returns error 1.
        ``job_data[63:48]`` is not read.
      - The array has one row for each query base, and 24 rows were built

@@ -8,8 +8,9 @@ word layout and register, and what happens where two requests meet. The
 recurrence and the units behind the ports are in the specification.
 
 Bases are coded A = 0, C = 1, G = 2, T = 3. Scores are 12-bit two's
-complement and saturate at -2048 and +2047. ``ROWS`` is the array length
-(24 in this build).
+complement and saturate at -2048 and +2047. ``ROWS`` is the array length,
+the define ``SGA_ROWS``: 24 for the block ``sga`` and 32 for the derivative
+``sga32``.
 
 Ports
 -----

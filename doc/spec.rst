@@ -876,15 +876,27 @@ The tree stage judges clock slew on the placement estimate, which can miss a
 leaf that the builder placed far from its flops. In run r22 one leaf of the
 free registers stood up to 43 um from its 23 flops and gave 69.4 ps at TT
 against 60 ps, where the estimate had given 48.9 ps. A routed ECO,
-``5_clock_eco``, therefore follows detailed routing: on the extracted
-wires, every leaf that drives a flop with more than 62 ps of clock slew at
-SS (about 58 ps at TT) moves to its flops' centre, only that leaf is
-legalised, and its nets are routed again. The stage extracts its own wires
-and stops the flow if any leaf is still over the limit. In run r23 it moved
-that one leaf 26 um, from (34.3, 104.2) to (9.8, 113.1) um, and brought
-the worst flop to 54.2 ps at SS. The
-leaf's flops now see their clock about 10 ps earlier at FF, and the
+``5_clock_eco``, therefore follows detailed routing. On the extracted wires
+it reads clock slew at TT with the kit's TT Liberty, the corner that
+sign-off judges, and every leaf that drives a flop over 60 ps moves to its
+flops' centre. Only that leaf is legalised, and its nets are routed again.
+The stage extracts its own wires and stops the flow if any leaf is still
+over the limit. In run r23 it moved that one leaf 26 um, from (34.3, 104.2)
+to (9.8, 113.1) um, and brought the worst flop from 69.4 to 47.3 ps at TT.
+The leaf's flops then saw their clock about 10 ps earlier at FF, and the
 threshold-voltage ECO that follows mended the one hold path this shortened.
+
+The same stage mends late gated port registers. The tree stage hangs a late
+free port register on an earlier leaf, but a register behind a clock gate
+has no earlier level of its own. In the first layout of release 1.2 (run
+r26) the gates of the two job-queue entries sat at the end of a chain of
+delay stages, and their registers ended 61.8 ps after the mean at SS,
+against sign-off's 58.8 ps. For each gate whose port registers end more
+than ``PORT_SKEW_TARGET`` (35 ps) after the mean, the stage moves the gate's
+clock input up the buffers that feed it, one stage at a time, until the
+estimate brings the branch within the target. A net driven by the clock
+port or another gate is never taken. The moved gate's old and new clock
+nets are routed again with the moved leaves.
 
 The aims and what the routed database of run r23 gives (``make
 clock-report``, extracted parasitics, clock arrival at the clock pins in ps,
@@ -935,12 +947,20 @@ run r22 and 197.5 ps in run r19), is mostly intended or harmless. The SRAMs lead
 registers span 128 ps at SS because the row groups' subtrees differ in
 depth and length, and paths between groups are few and short. The free
 registers end 75 ps later than the gated ones on average, which is not
-intended: the builder matches the number of levels on both sides of a gate,
-and the gated side's levels are faster. The port registers sit 49.5 ps from
-the mean at worst, 9.3 ps inside sign-off's limit. The furthest of them are
-on gated leaves (the job queue's entries, and chain ends in merge lanes and
-rows), which the port step cannot move, since their branches have no earlier
-level.
+intended. The 186 free registers have a tree of their own, which the
+builder spreads over the whole block and hangs at the end of a chain of 14
+delay stages on the ungated trunk. The builder balances levels rather than
+delays and matches them to the deepest gated branches, 19 cells from the
+``clk`` pin against 11 to 13 for most gated registers, and each level of
+their tree is a long wire across the block at 35 to 45 ps at SS. A trial
+on the placement of release 1.1 hung that tree two stages higher on its
+chain and cut the gap at the tree stage from 87 to 28 ps with no extra hold
+buffers, but the worst port register moved from 50.3 to 50.9 ps off the
+mean and hold at SS fell from 21.3 to 10.8 ps, since the mean moves earlier
+with the free registers while the gated port registers stay. It was not
+kept. The routed clock ECO above now moves late gated port branches
+earlier, so the free registers can follow in a later build, once that is
+routed and signed off.
 
 The trunk was planned as a short ungated stretch to the group gates, with
 each group's long branch behind its gate. Placing the six group gates next
@@ -1281,6 +1301,44 @@ of the merge slice. The count run keeps 381 flops that the flat run removes
 as constant or unread (224 in the rows, 124 in the merge slices, 32 query
 bits in the job queue and one in the sequencer), which is why the flops come
 from the netlist of run r12.
+
+Release 1.2 (commit 048cc11) was counted the same way by ``make
+size-report``, at both row counts (run r27). The column slots grow the node
+sequencer from 7,770 to 11,001 cells and 1,869 to 2,406 flops at 24 rows;
+the rows and merge slices hardly change. The flat netlist holds 133,284
+standard cells and 19,844 flops at 24 rows, and 176,265 cells and 25,692
+flops at 32 rows:
+
+.. list-table:: Synthesized cells by unit, release 1.2, counted with the hierarchy
+   :header-rows: 1
+
+   * - Unit
+     - ``sga`` (24 rows)
+     - ``sga32`` (32 rows)
+   * - Rows
+     - 105,865 (24 of 4,063 to 4,592)
+     - 141,807 (32 of 4,304 to 4,565)
+   * - Merge slices
+     - 35,340 (6)
+     - 46,785 (8)
+   * - Node sequencer
+     - 11,001
+     - 11,540
+   * - Result unit
+     - 6,374
+     - 7,068
+   * - Core, credits and result tags
+     - 2,156
+     - 2,956
+   * - Other units
+     - 1,366
+     - 1,399
+   * - Total, without the clock gates
+     - 162,102
+     - 211,555
+   * - Clock gates
+     - 594
+     - 758
 
 Scan adds no cell in synthesis. After the floorplan the flow swaps 19,234 of
 the 19,244 flops one for one into SDFH, keeping only the ten synchroniser

@@ -202,18 +202,40 @@ for {set round 0} {$round < 8} {incr round} {
   foreach path_end $paths {
     lappend candidates [list [get_property $path_end slack] [path_pins $path_end]]
   }
+  # A path's data cells are tried first and its launching flop last. A hop
+  # from a port register, whose gate the clock ECO hung earlier, to a chain
+  # neighbour can hold only an RVT hold buffer, which has no slower flavour;
+  # its LVT flop then moves to RVT, with every pin of the flop keeping the
+  # setup reserve (run r28).
   set swapped_this_round 0
   foreach candidate $candidates {
     lassign $candidate slack pins
+    set data_pins {}
+    set flop_pins {}
     foreach name $pins {
+      if {[string match SDF* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
+        lappend flop_pins $name
+      } else {
+        lappend data_pins $name
+      }
+    }
+    foreach name [concat $data_pins $flop_pins] {
       set pin [get_pins $name]
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
       set target [slower $master]
-      if {$target eq "" || [string match ICG* $master] || [string match SDF* $master]} {
+      if {$target eq "" || [string match ICG* $master]} {
         continue
       }
       set setup_slack [get_property $pin slack_max]
+      if {[string match SDF* $master]} {
+        foreach cell_pin [get_pins -of_objects $cell] {
+          set pin_slack [get_property $cell_pin slack_max]
+          if {$pin_slack ne "INF"} {
+            set setup_slack [expr {min($setup_slack, $pin_slack)}]
+          }
+        }
+      }
       if {$setup_slack < $setup_reserve} {
         continue
       }

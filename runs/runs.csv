@@ -28,4 +28,5 @@ r22,24,make signoff --record in that checkout at 3c310bf (no stage rerun; SIGNOF
 r23,24,checkout of f1f1760 with run r21's build: routed clock ECO (one leaf moved; 74.3 to 54.2 ps of flop clock slew at SS) then the threshold-voltage ECO on its parasitics (one hold swap); make power 41.1% quarter / 5.3% idle,131956,19904,235.332 x 168.480,58.4,23.6,0.0,2.9,0,0 (router),0.22,r23_clock_eco.rst
 r24,24,make signoff --record in that checkout at 56c6d64 (no stage rerun; SIGNOFF OPEN with 27 passed and mutants open at 80%; clock slew 47.3 ps at TT; own power check fails at 41.1%),131956,19904,235.332 x 168.480,58.4,23.6,0.0,2.9,0,0,0.22,r24_recorded_signoff.rst
 r25,24,clean checkout of 56c6d64: make signoff --record from synthesis (databases and netlist identical to runs r21 and r23; SIGNOFF OPEN with 27 passed and mutants open; own power check fails at 41.1%),131956,19904,235.332 x 168.480,58.4,23.6,0.0,2.9,0,0,0.22,r25_clean_signoff.rst
+r26,24,scratch checkout of 048cc11 with release 1.1's flow: synthesis to 6_final (chain walk through repair buffers added at 4_1); signoff --only timing fails port skew at SS (61.8 ps; job-queue entries behind their gates),133284,20258,235.332 x 168.480,58.9,28.0,0.0,4.9,0,0 (router),not counted,r26_first_layout.rst
 r27,32,1_synth and 2_2_scan_swap of 048cc11 at SGA_ROWS = 32 (make size-report DESIGN=sga32; signoff --only size fails at 167680 against 159000),176265,23712,271.080 x 194.130,52.0,not run,not run,not run,not run,not run,not run,r27_sga32_synthesis.rst

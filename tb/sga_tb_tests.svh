@@ -352,13 +352,16 @@
 
     $display("boundaries: %0d joins, %0d nodes, %0d bases", joins.size(), image_nodes, image_bases);
 
-    // Rows 14 to 22 row by row, where the last row groups merge, first over joins whose
-    // three alleles come from the end registers and differ by about the match and
-    // mismatch scores, crossed from the allele that matches the query.
+    // Rows 14 down to the second last row by row, where the last row groups merge, first
+    // over joins whose three alleles come from the end registers and differ by about the
+    // match and mismatch scores, crossed from the allele that matches the query. The
+    // last set's larger scores carry H past 64 in the lowest rows, so that a wrong
+    // order of the end registers shows in the upper bits as well.
     build_lower_image(joins, picks, 1);
     load_image_and_wait();
     sets[2] = make_config(1, 1, 1, 1);
-    lower_boundaries(joins, picks, sets, 0);
+    sets[3] = make_config(3, 2, 2, 1);
+    lower_boundaries(joins, picks, sets, 4, 0);
     $display("boundaries: %0d joins on end registers, %0d nodes, %0d bases", joins.size(), image_nodes,
              image_bases);
 
@@ -370,17 +373,15 @@
     sets[0] = make_config(4, 4, 1, 1);
     sets[1] = make_config(3, 2, 1, 1);
     sets[2] = make_config(5, 5, 2, 1);
-    lower_boundaries(joins, picks, sets, 1);
+    lower_boundaries(joins, picks, sets, 3, 1);
     $display("boundaries: %0d joins of unlike alleles, %0d nodes, %0d bases", joins.size(), image_nodes,
              image_bases);
   endtask
 
-  task automatic lower_boundaries(int joins [$], int picks [$], score_config_t sets [4], int gap);
-    int last_row;
-    last_row = (ROWS - 2 < 22) ? ROWS - 2 : 22;
-    for (int s = 0; s < 3; s++) begin
+  task automatic lower_boundaries(int joins [$], int picks [$], score_config_t sets [4], int count, int gap);
+    for (int s = 0; s < count; s++) begin
       apply_config(sets[s]);
-      for (int row = 14; row <= last_row; row++)
+      for (int row = 14; row <= ROWS - 2; row++)
         for (int i = 0; i < 8; i++) begin
           int pick;
           pick = random_range(0, joins.size() - 1);

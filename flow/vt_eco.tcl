@@ -200,7 +200,11 @@ for {set round 0} {$round < 8} {incr round} {
   }
   set candidates {}
   foreach path_end $paths {
-    lappend candidates [list [get_property $path_end slack] [path_pins $path_end]]
+    set launch [get_full_name [get_property [lindex [get_property $path_end points] 0] pin]]
+    if {[get_pins -quiet $launch] eq ""} {
+      set launch {}
+    }
+    lappend candidates [list [get_property $path_end slack] [path_pins $path_end] $launch]
   }
   # A path's data cells are tried first and its launching flop last. A hop
   # from a port register, whose gate the clock ECO hung earlier, to a chain
@@ -209,10 +213,10 @@ for {set round 0} {$round < 8} {incr round} {
   # setup reserve (run r28).
   set swapped_this_round 0
   foreach candidate $candidates {
-    lassign $candidate slack pins
+    lassign $candidate slack pins launch
     set data_pins {}
     set flop_pins {}
-    foreach name $pins {
+    foreach name [concat $pins $launch] {
       if {[string match SDF* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
         lappend flop_pins $name
       } else {

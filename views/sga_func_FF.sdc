@@ -36,33 +36,33 @@ set_load 5 [all_outputs]
 # Measured at FF on the routed database with its parasitics and included
 # in every port delay below. No set_clock_latency is given, because in
 # OpenSTA it would make the clocks ideal.
-# clk: mean arrival 294.2 ps, reference u_array.g_group[3].u_group.g_row[0].u_row.u_pe.e[6]_reg/CLK, early 274.3 ps (-min), late 314.1 ps (-max)
-# ring_clk: mean arrival 93.9 ps, reference u_config.u_ring_node.ring_out_data[11]_reg/CLK, early 87.0 ps (-min), late 100.8 ps (-max)
+# clk: mean arrival 293.6 ps, reference u_array.g_group[1].u_group.u_merge.g_command[2].read_q[9]_reg/CLK, early 273.6 ps (-min), late 313.6 ps (-max)
+# ring_clk: mean arrival 90.1 ps, reference u_config.u_ring_node.ring_out_data[8]_reg/CLK, early 83.9 ps (-min), late 97.4 ps (-max)
 set_propagated_clock [all_clocks]
 
 # Job port
-set_input_delay -clock clk -network_latency_included -max 784.1 [get_ports {job_valid job_data[*]}]
-set_input_delay -clock clk -network_latency_included -min 274.3 [get_ports {job_valid job_data[*]}]
-set_output_delay -clock clk -network_latency_included -max 155.9 [get_ports job_ready]
-set_output_delay -clock clk -network_latency_included -min -274.3 [get_ports job_ready]
+set_input_delay -clock clk -network_latency_included -max 783.6 [get_ports {job_valid job_data[*]}]
+set_input_delay -clock clk -network_latency_included -min 273.6 [get_ports {job_valid job_data[*]}]
+set_output_delay -clock clk -network_latency_included -max 156.4 [get_ports job_ready]
+set_output_delay -clock clk -network_latency_included -min -273.6 [get_ports job_ready]
 
 # Graph-load port
-set_input_delay -clock clk -network_latency_included -max 904.1 [get_ports {graph_valid graph_data[*]}]
-set_input_delay -clock clk -network_latency_included -min 274.3 [get_ports {graph_valid graph_data[*]}]
-set_output_delay -clock clk -network_latency_included -max 275.9 [get_ports graph_ready]
-set_output_delay -clock clk -network_latency_included -min -274.3 [get_ports graph_ready]
+set_input_delay -clock clk -network_latency_included -max 903.6 [get_ports {graph_valid graph_data[*]}]
+set_input_delay -clock clk -network_latency_included -min 273.6 [get_ports {graph_valid graph_data[*]}]
+set_output_delay -clock clk -network_latency_included -max 276.4 [get_ports graph_ready]
+set_output_delay -clock clk -network_latency_included -min -273.6 [get_ports graph_ready]
 
 # Result port
-set_input_delay -clock clk -network_latency_included -max 844.1 [get_ports result_ready]
-set_input_delay -clock clk -network_latency_included -min 274.3 [get_ports result_ready]
-set_output_delay -clock clk -network_latency_included -max 215.9 [get_ports {result_valid result_data[*]}]
-set_output_delay -clock clk -network_latency_included -min -274.3 [get_ports {result_valid result_data[*]}]
+set_input_delay -clock clk -network_latency_included -max 843.6 [get_ports result_ready]
+set_input_delay -clock clk -network_latency_included -min 273.6 [get_ports result_ready]
+set_output_delay -clock clk -network_latency_included -max 216.4 [get_ports {result_valid result_data[*]}]
+set_output_delay -clock clk -network_latency_included -min -273.6 [get_ports {result_valid result_data[*]}]
 
 # Configuration ring
-set_input_delay -clock ring_clk -network_latency_included -max 4100.8 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -network_latency_included -min 87.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -network_latency_included -max 3899.2 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -network_latency_included -min -87.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -network_latency_included -max 4097.4 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -network_latency_included -min 83.9 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -network_latency_included -max 3902.6 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -network_latency_included -min -83.9 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Resets
 # Both resets are asynchronous at the pin and reach only their own reset
@@ -86,11 +86,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Scan ports
 # In functional use the scan ports carry no data, but the last flop of each
 # chain still drives its scan_out, so we give them the job port's budget.
-set_input_delay -clock clk -network_latency_included -max 784.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -network_latency_included -min 274.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -network_latency_included -max 155.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -network_latency_included -min -274.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock ring_clk -network_latency_included -max 4100.8 [get_ports {scan_in[8]}]
-set_input_delay -clock ring_clk -network_latency_included -min 87.0 [get_ports {scan_in[8]}]
-set_output_delay -clock ring_clk -network_latency_included -max 3899.2 [get_ports {scan_out[8]}]
-set_output_delay -clock ring_clk -network_latency_included -min -87.0 [get_ports {scan_out[8]}]
+set_input_delay -clock clk -network_latency_included -max 783.6 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -network_latency_included -min 273.6 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -network_latency_included -max 156.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -network_latency_included -min -273.6 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock ring_clk -network_latency_included -max 4097.4 [get_ports {scan_in[8]}]
+set_input_delay -clock ring_clk -network_latency_included -min 83.9 [get_ports {scan_in[8]}]
+set_output_delay -clock ring_clk -network_latency_included -max 3902.6 [get_ports {scan_out[8]}]
+set_output_delay -clock ring_clk -network_latency_included -min -83.9 [get_ports {scan_out[8]}]

@@ -36,33 +36,33 @@ set_load 5 [all_outputs]
 # Measured at SS on the routed database with its parasitics and included
 # in every port delay below. No set_clock_latency is given, because in
 # OpenSTA it would make the clocks ideal.
-# clk: mean arrival 530.2 ps, reference u_array.g_group[0].u_group.g_row[2].u_row.merged_h[6]_reg/CLK, early 491.5 ps (-min), late 568.8 ps (-max)
-# ring_clk: mean arrival 172.0 ps, reference u_config.u_ring_node.staged_high[1]_reg/CLK, early 157.7 ps (-min), late 185.8 ps (-max)
+# clk: mean arrival 529.2 ps, reference u_array.g_group[1].u_group.u_merge.g_lane[0].end_q[0][22]_reg/CLK, early 490.4 ps (-min), late 568.1 ps (-max)
+# ring_clk: mean arrival 163.7 ps, reference u_config.u_ring_node.ring_out_data[6]_reg/CLK, early 150.2 ps (-min), late 177.1 ps (-max)
 set_propagated_clock [all_clocks]
 
 # Job port
-set_input_delay -clock clk -network_latency_included -max 1038.8 [get_ports {job_valid job_data[*]}]
-set_input_delay -clock clk -network_latency_included -min 491.5 [get_ports {job_valid job_data[*]}]
-set_output_delay -clock clk -network_latency_included -max -98.8 [get_ports job_ready]
-set_output_delay -clock clk -network_latency_included -min -491.5 [get_ports job_ready]
+set_input_delay -clock clk -network_latency_included -max 1038.1 [get_ports {job_valid job_data[*]}]
+set_input_delay -clock clk -network_latency_included -min 490.4 [get_ports {job_valid job_data[*]}]
+set_output_delay -clock clk -network_latency_included -max -98.1 [get_ports job_ready]
+set_output_delay -clock clk -network_latency_included -min -490.4 [get_ports job_ready]
 
 # Graph-load port
-set_input_delay -clock clk -network_latency_included -max 1158.8 [get_ports {graph_valid graph_data[*]}]
-set_input_delay -clock clk -network_latency_included -min 491.5 [get_ports {graph_valid graph_data[*]}]
-set_output_delay -clock clk -network_latency_included -max 21.2 [get_ports graph_ready]
-set_output_delay -clock clk -network_latency_included -min -491.5 [get_ports graph_ready]
+set_input_delay -clock clk -network_latency_included -max 1158.1 [get_ports {graph_valid graph_data[*]}]
+set_input_delay -clock clk -network_latency_included -min 490.4 [get_ports {graph_valid graph_data[*]}]
+set_output_delay -clock clk -network_latency_included -max 21.9 [get_ports graph_ready]
+set_output_delay -clock clk -network_latency_included -min -490.4 [get_ports graph_ready]
 
 # Result port
-set_input_delay -clock clk -network_latency_included -max 1098.8 [get_ports result_ready]
-set_input_delay -clock clk -network_latency_included -min 491.5 [get_ports result_ready]
-set_output_delay -clock clk -network_latency_included -max -38.8 [get_ports {result_valid result_data[*]}]
-set_output_delay -clock clk -network_latency_included -min -491.5 [get_ports {result_valid result_data[*]}]
+set_input_delay -clock clk -network_latency_included -max 1098.1 [get_ports result_ready]
+set_input_delay -clock clk -network_latency_included -min 490.4 [get_ports result_ready]
+set_output_delay -clock clk -network_latency_included -max -38.1 [get_ports {result_valid result_data[*]}]
+set_output_delay -clock clk -network_latency_included -min -490.4 [get_ports {result_valid result_data[*]}]
 
 # Configuration ring
-set_input_delay -clock ring_clk -network_latency_included -max 4185.8 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -network_latency_included -min 157.7 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -network_latency_included -max 3814.2 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -network_latency_included -min -157.7 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -network_latency_included -max 4177.1 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -network_latency_included -min 150.2 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -network_latency_included -max 3822.9 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -network_latency_included -min -150.2 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Resets
 # Both resets are asynchronous at the pin and reach only their own reset
@@ -86,11 +86,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Scan ports
 # In functional use the scan ports carry no data, but the last flop of each
 # chain still drives its scan_out, so we give them the job port's budget.
-set_input_delay -clock clk -network_latency_included -max 1038.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -network_latency_included -min 491.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -network_latency_included -max -98.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -network_latency_included -min -491.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock ring_clk -network_latency_included -max 4185.8 [get_ports {scan_in[8]}]
-set_input_delay -clock ring_clk -network_latency_included -min 157.7 [get_ports {scan_in[8]}]
-set_output_delay -clock ring_clk -network_latency_included -max 3814.2 [get_ports {scan_out[8]}]
-set_output_delay -clock ring_clk -network_latency_included -min -157.7 [get_ports {scan_out[8]}]
+set_input_delay -clock clk -network_latency_included -max 1038.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -network_latency_included -min 490.4 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -network_latency_included -max -98.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -network_latency_included -min -490.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock ring_clk -network_latency_included -max 4177.1 [get_ports {scan_in[8]}]
+set_input_delay -clock ring_clk -network_latency_included -min 150.2 [get_ports {scan_in[8]}]
+set_output_delay -clock ring_clk -network_latency_included -max 3822.9 [get_ports {scan_out[8]}]
+set_output_delay -clock ring_clk -network_latency_included -min -150.2 [get_ports {scan_out[8]}]

@@ -36,33 +36,33 @@ set_load 5 [all_outputs]
 # Measured at FF on the routed database with its parasitics and included
 # in every port delay below. No set_clock_latency is given, because in
 # OpenSTA it would make the clocks ideal.
-# clk: mean arrival 321.9 ps, reference u_array.u_seq.ended[0][27]_reg/CLK, early 303.2 ps (-min), late 342.6 ps (-max)
-# ring_clk: mean arrival 101.9 ps, reference u_config.u_ring_node.u_reload_sync.sync_stage2_reg/CLK, early 95.6 ps (-min), late 108.2 ps (-max)
+# clk: mean arrival 317.2 ps, reference u_array.in_array[0]_reg/CLK, early 297.4 ps (-min), late 336.7 ps (-max)
+# ring_clk: mean arrival 98.3 ps, reference u_config.u_ring_node.refused_reg/CLK, early 92.2 ps (-min), late 104.4 ps (-max)
 set_propagated_clock [all_clocks]
 
 # Job port
-set_input_delay -clock clk -network_latency_included -max 812.6 [get_ports {job_valid job_data[*]}]
-set_input_delay -clock clk -network_latency_included -min 303.2 [get_ports {job_valid job_data[*]}]
-set_output_delay -clock clk -network_latency_included -max 127.4 [get_ports job_ready]
-set_output_delay -clock clk -network_latency_included -min -303.2 [get_ports job_ready]
+set_input_delay -clock clk -network_latency_included -max 806.7 [get_ports {job_valid job_data[*]}]
+set_input_delay -clock clk -network_latency_included -min 297.4 [get_ports {job_valid job_data[*]}]
+set_output_delay -clock clk -network_latency_included -max 133.3 [get_ports job_ready]
+set_output_delay -clock clk -network_latency_included -min -297.4 [get_ports job_ready]
 
 # Graph-load port
-set_input_delay -clock clk -network_latency_included -max 932.6 [get_ports {graph_valid graph_data[*]}]
-set_input_delay -clock clk -network_latency_included -min 303.2 [get_ports {graph_valid graph_data[*]}]
-set_output_delay -clock clk -network_latency_included -max 247.4 [get_ports graph_ready]
-set_output_delay -clock clk -network_latency_included -min -303.2 [get_ports graph_ready]
+set_input_delay -clock clk -network_latency_included -max 926.7 [get_ports {graph_valid graph_data[*]}]
+set_input_delay -clock clk -network_latency_included -min 297.4 [get_ports {graph_valid graph_data[*]}]
+set_output_delay -clock clk -network_latency_included -max 253.3 [get_ports graph_ready]
+set_output_delay -clock clk -network_latency_included -min -297.4 [get_ports graph_ready]
 
 # Result port
-set_input_delay -clock clk -network_latency_included -max 872.6 [get_ports result_ready]
-set_input_delay -clock clk -network_latency_included -min 303.2 [get_ports result_ready]
-set_output_delay -clock clk -network_latency_included -max 187.4 [get_ports {result_valid result_data[*]}]
-set_output_delay -clock clk -network_latency_included -min -303.2 [get_ports {result_valid result_data[*]}]
+set_input_delay -clock clk -network_latency_included -max 866.7 [get_ports result_ready]
+set_input_delay -clock clk -network_latency_included -min 297.4 [get_ports result_ready]
+set_output_delay -clock clk -network_latency_included -max 193.3 [get_ports {result_valid result_data[*]}]
+set_output_delay -clock clk -network_latency_included -min -297.4 [get_ports {result_valid result_data[*]}]
 
 # Configuration ring
-set_input_delay -clock ring_clk -network_latency_included -max 4108.2 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -network_latency_included -min 95.6 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -network_latency_included -max 3891.8 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -network_latency_included -min -95.6 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -network_latency_included -max 4104.4 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -network_latency_included -min 92.2 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -network_latency_included -max 3895.6 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -network_latency_included -min -92.2 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Resets
 # Both resets are asynchronous at the pin and reach only their own reset
@@ -85,11 +85,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Scan ports
 # Chains 0 to 7 shift on clk, chain 8 on ring_clk.
-set_input_delay -clock clk -network_latency_included -max 4342.6 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -network_latency_included -min 303.2 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -network_latency_included -max 3657.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -network_latency_included -min -303.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock ring_clk -network_latency_included -max 4108.2 [get_ports {scan_in[8]}]
-set_input_delay -clock ring_clk -network_latency_included -min 95.6 [get_ports {scan_in[8]}]
-set_output_delay -clock ring_clk -network_latency_included -max 3891.8 [get_ports {scan_out[8]}]
-set_output_delay -clock ring_clk -network_latency_included -min -95.6 [get_ports {scan_out[8]}]
+set_input_delay -clock clk -network_latency_included -max 4336.7 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -network_latency_included -min 297.4 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -network_latency_included -max 3663.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -network_latency_included -min -297.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock ring_clk -network_latency_included -max 4104.4 [get_ports {scan_in[8]}]
+set_input_delay -clock ring_clk -network_latency_included -min 92.2 [get_ports {scan_in[8]}]
+set_output_delay -clock ring_clk -network_latency_included -max 3895.6 [get_ports {scan_out[8]}]
+set_output_delay -clock ring_clk -network_latency_included -min -92.2 [get_ports {scan_out[8]}]

@@ -36,33 +36,33 @@ set_load 5 [all_outputs]
 # Measured at SS on the routed database with its parasitics and included
 # in every port delay below. No set_clock_latency is given, because in
 # OpenSTA it would make the clocks ideal.
-# clk: mean arrival 604.4 ps, reference u_array.u_seq.line_act[1]_reg/CLK, early 571.3 ps (-min), late 647.6 ps (-max)
-# ring_clk: mean arrival 180.0 ps, reference u_config.u_ring_node.refused_reg/CLK, early 168.6 ps (-min), late 191.7 ps (-max)
+# clk: mean arrival 595.3 ps, reference u_array.in_array[2]_reg/CLK, early 557.3 ps (-min), late 633.6 ps (-max)
+# ring_clk: mean arrival 171.4 ps, reference u_config.u_ring_node.u_ack_sync.sync_stage1_reg/CLK, early 159.9 ps (-min), late 182.3 ps (-max)
 set_propagated_clock [all_clocks]
 
 # Job port
-set_input_delay -clock clk -network_latency_included -max 1117.6 [get_ports {job_valid job_data[*]}]
-set_input_delay -clock clk -network_latency_included -min 571.3 [get_ports {job_valid job_data[*]}]
-set_output_delay -clock clk -network_latency_included -max -177.6 [get_ports job_ready]
-set_output_delay -clock clk -network_latency_included -min -571.3 [get_ports job_ready]
+set_input_delay -clock clk -network_latency_included -max 1103.6 [get_ports {job_valid job_data[*]}]
+set_input_delay -clock clk -network_latency_included -min 557.3 [get_ports {job_valid job_data[*]}]
+set_output_delay -clock clk -network_latency_included -max -163.6 [get_ports job_ready]
+set_output_delay -clock clk -network_latency_included -min -557.3 [get_ports job_ready]
 
 # Graph-load port
-set_input_delay -clock clk -network_latency_included -max 1237.6 [get_ports {graph_valid graph_data[*]}]
-set_input_delay -clock clk -network_latency_included -min 571.3 [get_ports {graph_valid graph_data[*]}]
-set_output_delay -clock clk -network_latency_included -max -57.6 [get_ports graph_ready]
-set_output_delay -clock clk -network_latency_included -min -571.3 [get_ports graph_ready]
+set_input_delay -clock clk -network_latency_included -max 1223.6 [get_ports {graph_valid graph_data[*]}]
+set_input_delay -clock clk -network_latency_included -min 557.3 [get_ports {graph_valid graph_data[*]}]
+set_output_delay -clock clk -network_latency_included -max -43.6 [get_ports graph_ready]
+set_output_delay -clock clk -network_latency_included -min -557.3 [get_ports graph_ready]
 
 # Result port
-set_input_delay -clock clk -network_latency_included -max 1177.6 [get_ports result_ready]
-set_input_delay -clock clk -network_latency_included -min 571.3 [get_ports result_ready]
-set_output_delay -clock clk -network_latency_included -max -117.6 [get_ports {result_valid result_data[*]}]
-set_output_delay -clock clk -network_latency_included -min -571.3 [get_ports {result_valid result_data[*]}]
+set_input_delay -clock clk -network_latency_included -max 1163.6 [get_ports result_ready]
+set_input_delay -clock clk -network_latency_included -min 557.3 [get_ports result_ready]
+set_output_delay -clock clk -network_latency_included -max -103.6 [get_ports {result_valid result_data[*]}]
+set_output_delay -clock clk -network_latency_included -min -557.3 [get_ports {result_valid result_data[*]}]
 
 # Configuration ring
-set_input_delay -clock ring_clk -network_latency_included -max 4191.7 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -network_latency_included -min 168.6 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -network_latency_included -max 3808.3 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -network_latency_included -min -168.6 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -network_latency_included -max 4182.3 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -network_latency_included -min 159.9 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -network_latency_included -max 3817.7 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -network_latency_included -min -159.9 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Resets
 # Both resets are asynchronous at the pin and reach only their own reset
@@ -85,11 +85,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Scan ports
 # Chains 0 to 7 shift on clk, chain 8 on ring_clk.
-set_input_delay -clock clk -network_latency_included -max 4647.6 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -network_latency_included -min 571.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -network_latency_included -max 3352.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -network_latency_included -min -571.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock ring_clk -network_latency_included -max 4191.7 [get_ports {scan_in[8]}]
-set_input_delay -clock ring_clk -network_latency_included -min 168.6 [get_ports {scan_in[8]}]
-set_output_delay -clock ring_clk -network_latency_included -max 3808.3 [get_ports {scan_out[8]}]
-set_output_delay -clock ring_clk -network_latency_included -min -168.6 [get_ports {scan_out[8]}]
+set_input_delay -clock clk -network_latency_included -max 4633.6 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -network_latency_included -min 557.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -network_latency_included -max 3366.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -network_latency_included -min -557.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock ring_clk -network_latency_included -max 4182.3 [get_ports {scan_in[8]}]
+set_input_delay -clock ring_clk -network_latency_included -min 159.9 [get_ports {scan_in[8]}]
+set_output_delay -clock ring_clk -network_latency_included -max 3817.7 [get_ports {scan_out[8]}]
+set_output_delay -clock ring_clk -network_latency_included -min -159.9 [get_ports {scan_out[8]}]

@@ -9,13 +9,14 @@ edge. Power comes in from the top on M9, and a third of the M7 tracks is left
 free for the chip's buses. The ports and their rules are in the interface
 document, and the units behind them in the specification.
 
-Every figure below names the run that made it. Release 1.1 (commit
-56c6d64) is made from the final database of run r23, which took the clean
-checkout build of run r21 and added the routed clock ECO, and its recorded
-sign-off is run r24. The floorplan keeps RTL freeze's outline, and the pins
-of run r21's ``sga.lef`` have exactly the same boxes as those of release
-1.0, so the pin tables below still hold; the clock ECO moved no pin. The project's own
-checks ran on the same database.
+Every figure below names the run that made it. Release 1.2 (commit
+aa0144a) is made from the final database of run r28, which a clean checkout
+built from synthesis, and its recorded sign-off is run r29. Figures that
+name runs r19 to r24 come from releases 1.0 and 1.1 and were not measured
+again where the change of release 1.2 leaves them (the outline, the pins,
+the grid and the bus tracks). The floorplan keeps RTL freeze's outline, and
+``sga.lef`` of run r28 equals that of release 1.1, so the pin tables below
+still hold. The project's own checks ran on the same database.
 
 Outline and pins
 ----------------
@@ -225,11 +226,12 @@ block's side was timed with a ``BUFx2_ASAP7_75t_R`` driving each input and
 
 The chip should balance its own registers on these ports to the block's mean
 latency, since the block's port registers are held within 58.8 ps of that
-mean (5% of the period). In sign-off run r24 all 342 port registers of
-``clk`` are within it, with 49.5 ps at SS, 34.3 ps at TT and 26.1 ps at FF.
-The worst at SS is a job entry bit behind its bank gate
-(``u_job_queue.entry0[28]_reg``, 579.7 ps against the mean of 530.2 ps),
-so the margin is 9.3 ps (2.1 ps in release 1.0). The clock tree stage aims
+mean (5% of the period). In sign-off run r29 all 342 port registers of
+``clk`` are within it, with 54.3 ps at SS, 39.5 ps at TT and 30.1 ps at FF.
+The worst at SS is a job entry bit behind its gate
+(``u_job_queue.entry0[80]_reg``, 583.6 ps against the mean of 529.2 ps),
+so the margin is 4.5 ps (9.3 ps in release 1.1). The routed clock ECO hung
+that gate one stage earlier on its delay chain (run r28). The clock tree stage aims
 at the same 342 registers as sign-off, the scan chains' end flops and the
 reset synchronisers' flops among them. The reset pins are
 asynchronous and have no budget. Inside the block each reaches only its own
@@ -312,20 +314,20 @@ Scan
 The block has nine chains, stitched by location after placement. Every flop
 is an SDFH scan flop except the ten synchroniser stages.
 
-.. list-table:: Chains of run r21 (``scan_chains.txt``)
+.. list-table:: Chains of run r28 (``4_1_scan_chains.txt``, in the order after the clock tree)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
      - ``scan_out``
-   * - 1, 3, 4, 6 and 7
+   * - 0, 1, 2, 4, 5 and 6
      - ``clk``
-     - 2,421 each
+     - 2,471 each
      - inverted
-   * - 0, 2 and 5
+   * - 3 and 7
      - ``clk``
-     - 2,420 each
+     - 2,472 each
      - as shifted in
    * - 8
      - ``ring_clk``
@@ -333,8 +335,8 @@ is an SDFH scan flop except the ten synchroniser stages.
      - as shifted in
 
 SDFH has only an inverting output, so a chain of odd length returns its
-pattern inverted. ``make scan-sim`` on the final database of run r23 shifted
-100 bits through every chain (19,433 flops) with no mismatch. The clock
+pattern inverted. ``make scan-sim`` on the final database of run r28 shifted
+100 bits through every chain (19,838 flops) with no mismatch. The clock
 tree stage reorders each chain by leaf buffer, but every chain keeps its
 flops.
 
@@ -346,13 +348,13 @@ Power
 -----
 
 Standard-cell power comes from the bench's three runs on the final netlist
-of run r23, with zero-delay activity over each run's measurement window read
+of run r28, with zero-delay activity over each run's measurement window read
 into OpenROAD at TT, on the SPEF of the routed database (``make power`` in
-the own checks of run r24; run r21's database gave the same figures). The figures include the wire capacitance, which
-runs r11 and r14 left out. The SRAM figures rest on typical-only views and are estimates, and
-glitch power is left out, because the simulation has no delays.
+the own checks of run r29). The figures include the wire capacitance. The
+SRAM figures rest on typical-only views and are estimates, and glitch power
+is left out, because the simulation has no delays.
 
-.. list-table:: Power at TT, run r23
+.. list-table:: Power at TT, run r29
    :header-rows: 1
 
    * - Load
@@ -365,22 +367,22 @@ glitch power is left out, because the simulation has no delays.
      - ``workload``, back-to-back 24-base jobs
      - 20.66 mW
      - 32.66 mW
-     - 53.32 mW
+     - 53.33 mW
      - 100%
    * - quarter
      - ``quarter``, 8-base jobs at the same rate
-     - 8.49 mW
+     - 8.59 mW
      - 14.63 mW
-     - 23.12 mW
-     - 41.1%
+     - 23.22 mW
+     - 41.6%
    * - idle
      - ``idle``, no jobs
-     - 1.10 mW
+     - 1.12 mW
      - 5.61 mW
-     - 6.71 mW
-     - 5.3%
+     - 6.72 mW
+     - 5.4%
 
-Sign-off's own power run of ``workload`` in run r24 gives 85.34 mW. It reads
+Sign-off's own power run of ``workload`` in run r29 gives 85.34 mW. It reads
 the same measurement window of the bench (637.98 to 3055.84 ns), but runs
 its own simulation and extraction, and it adds the specification's 4 mW to
 the Liberty figure of each of the eight SRAMs, as its ``macro_mw`` setting
@@ -533,20 +535,16 @@ Known limits
 Sign-off status
 ---------------
 
-The block is not signed off. Sign-off run r24 of the final database ended
-SIGNOFF OPEN: 27 checks passed and the mutant score is open on the pending
-list. Setup slack is 23.6 ps at SS in ``func`` (930.0 ps in ``shift``) and
-hold slack 2.9 ps at FF in both modes. Clock slew at TT is 47.3 ps, and the
-leaf that had 69.4 ps in run r22 was moved to its flops by the routed clock
-ECO. Data slew at SS is 317.3 ps against 320 ps, and DRC, LVS and routing are
-clean. ``lock`` is not applicable in that checkout, which was made outside
-the folder that holds the locked limits; ``signoff run --only lock`` passes
-in the project's own folder.
+The block is not signed off. Sign-off run r29 of the final database ended
+SIGNOFF PASS with 29 checks passed and the lock judged. Setup slack is
+28.0 ps at SS in ``func`` (990.3 ps in ``shift``) and hold slack 6.4 ps at
+FF in both modes. Clock slew at TT is 46.7 ps, data slew at SS 318.6 ps
+against 320 ps, and DRC, LVS and routing are clean.
 
 Of the project's own checks on the same database, ``xcheck``, ``metrics``
-(99.0% of the flops behind clock gates, 0.22% SLVT cells), ``scan-sim`` and
-``view-check`` pass. ``power`` fails on the quarter ratio alone, and the
-idle ratio is met at 5.3%. These items stay open in ``signoff/pending``:
+(99.0% of the flops behind clock gates, 0.15% SLVT cells) and ``scan-sim``
+pass, and so does ``view-check``. ``power`` fails on the quarter ratio alone, and the
+idle ratio is met at 5.4%. These items stay open in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -557,17 +555,19 @@ idle ratio is met at 5.3%. These items stay open in ``signoff/pending``:
      - Run
    * - Quarter-load standard-cell power
      - at most 40% of full load
-     - 41.1% (8.49 of 20.66 mW), after 55.4%, 45.8% and 45.1% in runs r11,
-       r14 and r17
-     - r21, r24
-   * - Mutants caught
-     - at least 85%
-     - 80%, 24 of 30 on the sample redrawn for the changed RTL
-     - r22, r24
+     - 41.6% (8.59 of 20.66 mW), after 55.4%, 45.8%, 45.1% and 41.1% in runs
+       r11, r14, r17 and r21
+     - r29
+   * - Starting utilization
+     - 52% with one point either way
+     - 53.39% of the locked outline
+     - r28
    * - Cells as placed
      - about 53,000
-     - 146,877 (2.8 times)
-     - r21, r23
+     - 149,538 (2.8 times)
+     - r28
 
+Release 1.1 (commit 56c6d64, runs r23 to r25) ended SIGNOFF OPEN on its
+mutant score, with the quarter ratio at 41.1%.
 Release 1.0 (commit de344ab, run r19) ended SIGNOFF PASS with clock slew at
 49.0 ps, and its own power check failed on the quarter ratio at 45.1%.

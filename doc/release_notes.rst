@@ -3,8 +3,195 @@ Manihiki-SGA release notes
 
 ``sga`` is the sequence-to-graph gap-fill aligner of the pangenome mapping
 accelerator, a flat hard macro on ASAP7 with a 24-row systolic array and
-eight SRAM macros, closed at 850 MHz at SS. Each release is named by the
+eight SRAM macros, closed at 850 MHz at SS; from release 1.2 the row count
+is the define ``SGA_ROWS``, and the 32-row derivative ``sga32`` shares the
+sources. Each release is named by the
 commit whose files built its figures. The repository holds no tags.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit aa0144a. A clean checkout of the project, with an
+empty build folder, built it from synthesis (run r28), and ``make signoff
+SIGNOFF_ARGS=--record`` then signed it off in the same checkout with no
+stage rerun (run r29), where the lock is judged. ``signoff run signoff/sga.toml
+--release`` ran on the same database. The commits after aa0144a change only
+documents, run records and the floorplan picture.
+
+The sign-off command ends SIGNOFF PASS in run r29, with 29 checks passed and
+the lock judged. The block is not signed off, because the project's own
+power check fails: standard-cell power at quarter load is 41.6% of full
+load against at most 40%. ``signoff run signoff/sga.toml --release`` on the same database, after the record was committed (537557f), ends SIGNOFF PASS with 30 checks passed and the record 21 of 21.
+
+The build took four ``make`` invocations in that checkout. Sign-off's timing
+checks on the first layout of the new RTL (run r26) found port skew at SS
+over its limit, so the routed clock ECO learned to move late gated port
+branches (commit c13415b), and that change made one scan hop miss hold at FF
+by 0.2 ps, which the threshold-voltage ECO now mends by slowing the hop's
+launching flop (commits d48191b and e22a096). Each fix was pulled into the
+checkout before its stage ran, and the stages before the clock ECO ran once.
+
+Changes
+~~~~~~~
+
+Release 1.2 reopens the RTL with one finding as its reason: release 1.1 put
+a node's last column at slot ``node mod 128``, so a window that joined two
+nodes more than 127 apart returned error 5, while the requirements ask the
+column stores to hold the last column of up to 128 live nodes.
+
+* The node-table word carries the node's own column slot and names each
+  predecessor by its slot, which the graph builder assigns over the window
+  by lifetime. The decode resolves a slot to its newest holder in the job
+  from a 15-entry history and a 128-bit written set, and the rows below row
+  0 no longer carry the write slot. The length field is 12 bits and error 5
+  is no longer raised (interface, Graph window).
+* The row count is the define ``SGA_ROWS``, set in ``design.json`` (24) and
+  ``designs/sga32.json`` (32), with ``signoff/sga32.toml`` for the
+  derivative. The bench takes its row count from the same define.
+* The bench covers branches of up to 254 nodes, 128 live nodes, jobs that
+  start inside a bubble, resets with slots taken and partial loads, at both
+  row counts, and the old mutant survivors have runs or written reasons.
+* The routed clock ECO judges clock slew at TT against 60 ps with the kit's
+  TT Liberty, and moves a late gated port branch's gate up its delay chain.
+  The threshold-voltage ECO may slow a launching flop for hold.
+* The routed SPEF reruns on content, the router counts are in one script,
+  stage 4_1 writes its own chain list, and the GDS has no timestamps.
+
+Figures
+~~~~~~~
+
+Figures that rest on the typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1, runs r23 and r24
+     - Release 1.2, runs r28 and r29
+   * - Setup at SS, ``func``, 1.176 ns
+     - slack at least 0
+     - +23.6 ps (``shift`` +930.0 ps)
+     - +28.0 ps (``shift`` +990.3 ps)
+   * - Hold at FF, both modes
+     - slack at least 0
+     - +2.9 ps
+     - +6.4 ps
+   * - Clock slew at TT
+     - at most 60 ps
+     - 47.3 ps
+     - 46.7 ps, 0 of 19,848 pins over
+   * - Port register skew of ``clk`` at SS
+     - within 58.8 ps of the mean
+     - 49.5 ps
+     - 54.3 ps (0 of 342 over), 39.5 ps at TT, 30.1 ps at FF
+   * - Data slew at SS
+     - at most 320 ps
+     - 317.3 ps
+     - 318.6 ps
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - at most 2% per rail
+     - 1.28% and 1.74% (estimate)
+     - 1.27% and 1.74% (estimate)
+   * - Standard-cell power at full, quarter and idle load, TT
+     - reported
+     - 20.66, 8.49 and 1.10 mW
+     - 20.66, 8.59 and 1.12 mW
+   * - Quarter-load standard-cell power
+     - at most 40% of full load
+     - 41.1%
+     - 41.6%
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 5.3%
+     - 5.4%
+   * - Power at full load, sign-off (SRAMs plus 4 mW each)
+     - reported
+     - 85.34 mW
+     - 85.34 mW
+   * - Flops behind clock gates
+     - at least 90%
+     - 99.0%
+     - 99.0%
+   * - SLVT cells
+     - at most 32%
+     - 0.22%
+     - 0.15%
+   * - Die, and starting utilization in it
+     - at most 41,500 um2; 52%
+     - 41,411.9 um2; 52.8%
+     - 41,411.9 um2; 53.39%
+   * - Cells synthesized, as placed (hold cells)
+     - about 53,000 as placed
+     - 131,948; 146,877 (7,267)
+     - 133,284; 149,538 (8,453)
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - 0 judged DRC markers, LVS clean, 0 router violations, no signal above M7
+   * - Scan shift through every chain
+     - no mismatch
+     - 9 chains, 19,433 flops
+     - 9 chains, 19,838 flops, 0 mismatches
+   * - Mutants caught, all and control
+     - at least 85% and 70%
+     - 24 of 30 and 19 of 20
+     - 27 of 30 and 19 of 20, at 24 and at 32 rows
+   * - Line and branch coverage
+     - at least 90%
+     - 100% and 100%
+     - 100% and 100%, at 24 and at 32 rows
+   * - Predecessor distance
+     - any, up to 128 live nodes
+     - at most 127 nodes
+     - any, with at most 128 nodes of the window live at once
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Quarter-load standard-cell power
+     - 41.6% of full load against at most 40%, after 55.4%, 45.8%, 45.1%
+       and 41.1% in runs r11, r14, r17 and r21
+     - At 24 rows an 8-base query keeps a third of the array busy. Groups 0
+       and 1 alone are 34.4% of full load, and the sequencer, the clock trunk
+       and the result path take about 1.7 mW at the full job rate (the
+       specification's Power section).
+   * - Starting utilization
+     - 53.39% of the locked outline against 52% with one point either way
+     - The column-slot lookup adds about 250 um2, and the outline and die
+       goal stay as release 1.1 locked them.
+   * - Cells as placed
+     - 149,538 against about 53,000
+     - The rows and merge slices hold most of the 133,284 synthesized
+       cells (the specification's Cell count).
+   * - ``sga32`` size
+     - 167,680 synthesized cells against at most 159,000 (run r27)
+     - The derivative's rows and merge slices; its area work follows with
+       its layout.
+
+Views and checksums
+~~~~~~~~~~~~~~~~~~~
+
+``views/`` holds the LEF, the SS and FF Liberty and the four stand-alone SDC
+files of run r28 (commit aa0144a), compared with the build by sign-off's
+``rebuilt`` check. The GDS is written without timestamps, so its SHA-256
+repeats between identical builds; the SPEF keeps its ``*DATE`` line, so its
+SHA-256 changes with each write. The SHA-256 in run r28 (``make
+release-checksums``):
+
+================  ================================================================
+File              SHA-256
+================  ================================================================
+``6_final.gds``   ca5feca48359d9829830d75ce66aff4fecaa0c85a5bb4dc364e85f643662ac91
+``6_final.v``     62ef2596e49a308d7fec9a54bb3791c0a19836a9b108ecf020ef8bcb54dfa3e2
+``6_final.spef``  e4816c21fe982968a456d33d8c94dd31cedbbcd7b6b3784f29bede4e1c767cba
+================  ================================================================
 
 Release 1.1
 -----------

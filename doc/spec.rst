@@ -1089,7 +1089,10 @@ take 17,524 um2 after the scan swap and the macros 3,090 um2
 at 1.4:1 it is 168.5 um high and 235.3 um wide.
 The outline was fixed at RTL freeze, and later netlists keep it, so that the
 die stays within its goal of 41,500 um2. Release 1.1's netlist takes
-17,829 um2 after the scan swap and starts at 52.8% in the same core.
+17,829 um2 after the scan swap and starts at 52.8% in the same core, and
+release 1.2's takes 18,077.6 um2 and starts at 53.39%, more than one point
+above 52% (Column slots). The final database of run r28 fills 59.3% of the
+core with cells, taps and macros.
 
 .. list-table::
    :header-rows: 1

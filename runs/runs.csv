@@ -30,3 +30,5 @@ r24,24,make signoff --record in that checkout at 56c6d64 (no stage rerun; SIGNOF
 r25,24,clean checkout of 56c6d64: make signoff --record from synthesis (databases and netlist identical to runs r21 and r23; SIGNOFF OPEN with 27 passed and mutants open; own power check fails at 41.1%),131956,19904,235.332 x 168.480,58.4,23.6,0.0,2.9,0,0,0.22,r25_clean_signoff.rst
 r26,24,scratch checkout of 048cc11 with release 1.1's flow: synthesis to 6_final (chain walk through repair buffers added at 4_1); signoff --only timing fails port skew at SS (61.8 ps; job-queue entries behind their gates),133284,20258,235.332 x 168.480,58.9,28.0,0.0,4.9,0,0 (router),not counted,r26_first_layout.rst
 r27,32,1_synth and 2_2_scan_swap of 048cc11 at SGA_ROWS = 32 (make size-report DESIGN=sga32; signoff --only size fails at 167680 against 159000),176265,23712,271.080 x 194.130,52.0,not run,not run,not run,not run,not run,not run,r27_sga32_synthesis.rst
+r28,24,clean checkout beside the project: synthesis to the views of release 1.2 in four make invocations (clock ECO hangs the job-queue gates earlier: port skew 61.8 to 54.3 ps; threshold-voltage ECO slows two launching flops for hold: -0.2 to +6.4 ps),133284,20258,235.332 x 168.480,59.3,28.0,0.0,6.4,0,0 (router),0.15,r28_release_build.rst
+r29,24,make signoff --record in that checkout at aa0144a (no stage rerun; SIGNOFF PASS with 29 passed and the lock judged; own power check fails at 41.6%),133284,20258,235.332 x 168.480,59.3,28.0,0.0,6.4,0,0,0.15,r29_recorded_signoff.rst

@@ -234,8 +234,13 @@ so the margin is 4.5 ps (9.3 ps in release 1.1). The routed clock ECO hung
 that gate one stage earlier on its delay chain (run r28). The clock tree stage aims
 at the same 342 registers as sign-off, the scan chains' end flops and the
 reset synchronisers' flops among them. The reset pins are
-asynchronous and have no budget. Inside the block each reaches only its own
-synchroniser, within one ``clk`` period.
+asynchronous and have no budget. Inside the block each reaches the clear of
+its own synchroniser within one ``clk`` period. Through their synchronisers
+the pins also reach ``job_ready``, ``graph_ready`` and ``result_valid``
+(``rst_n``) and ``ring_out_valid`` (``ring_rst_n``), which fall without a
+clock edge. That path is not timed and the timing models carry no arc for
+it, so a partner that stays out of reset keeps its own valid or ready low
+while the pin falls, and the sixteen copies share one ``ring_rst_n``.
 
 Resets
 ------
@@ -244,7 +249,8 @@ Resets
 is asserted at once and released two edges of its own clock after the pin
 rises. ``job_ready``, ``graph_ready``, ``result_valid`` and
 ``ring_out_valid`` fall as soon as their domain's pin falls, so no port takes
-a transfer while its logic is in reset.
+a transfer while its logic is in reset. That fall comes at no clock edge and
+is not timed, and Clocks and port budgets gives what the partner must do.
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +308,9 @@ open 4, extend 2):
      - answers ``16'h0E0s``, where s holds refused (bit 2), pending (bit 1)
        and busy (bit 0)
 
-The controller repeats the status read until busy is low. A commit whose open
-plus extend exceeds 15 is refused, and the committed set stays as it was.
+The controller repeats the status read until busy and pending are both low.
+A commit whose open plus extend exceeds 15 is refused, and the committed set
+stays as it was.
 A handshake takes about six ring cycles with an idle array. While the new set
 waits for the jobs in the array to finish, ``job_ready`` is low, so a commit
 under load stalls the job port for up to one array drain.
@@ -523,6 +530,13 @@ Known limits
        contents.
    * - A commit closes the job port until the jobs in the array finish.
      - Every job runs with one set of scores.
+   * - The comment above the reset constraints in ``constraints/`` and in
+       the four hand-off constraint files says that each reset pin reaches
+       only its own synchroniser.
+     - The pins also reach four outputs (Clocks and port budgets). The
+       comment is an input of every layout stage and is copied into the
+       hand-off files, so it is corrected when the layout and the views are
+       next rebuilt.
    * - The SRAMs have no layout in ``6_final.gds``, and their timing and
        power are estimates.
      - The kit's SRAM macros have abstracts and typical-only Liberty views.

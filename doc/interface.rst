@@ -17,7 +17,8 @@ Ports
 
 All ports except the ring and the scan ports are on ``clk``. The ring
 ports are on ``ring_clk``. Every valid/ready port transfers on a rising
-edge of its clock where both are high. Both readies come from registers,
+edge of its clock where both are high. An offer may be withdrawn or changed
+before it transfers. Both readies come from registers,
 gated only by the domain's synchronised reset so that they fall as soon as
 the reset is asserted.
 
@@ -33,7 +34,7 @@ the reset is asserted.
      - in
      - 1
      - west
-     - compute clock, 850 MHz
+     - compute clock, 850 MHz; may run from 100 to 850 MHz
    * - ``rst_n``
      - in
      - 1
@@ -58,7 +59,9 @@ the reset is asserted.
      - in
      - 1
      - south
-     - ring clock, 100 MHz, asynchronous to ``clk``
+     - ring clock, 100 MHz, asynchronous to ``clk``; may run at up to
+       100 MHz, at any phase to ``clk``, and may stop while no handshake or
+       reload is under way
    * - ``ring_rst_n``
      - in
      - 1
@@ -265,7 +268,8 @@ is identical.
      - data
 
 A read response is always forwarded unchanged. A write or commit addressed
-here leaves an empty cycle (``ring_out_valid`` low). A read addressed here
+here leaves an empty cycle (``ring_out_valid`` low). A commit ignores the
+register and data fields. A read addressed here
 leaves as a response with hop count 0, the same register and the register's
 value as data.
 
@@ -286,7 +290,7 @@ value as data.
      - extend 2, open 4
    * - 2, status
      - read
-     - refused 2, pending 1, busy 0
+     - refused 2, pending 1, busy 0; bits 7:3 read 0, writes ignored
      - 0
    * - 3
      - none
@@ -299,8 +303,9 @@ added on equal bases and the mismatch score subtracted on unequal ones. A gap
 of length *k* costs open + *k* times extend.
 
 * A commit whose staged open + extend exceeds 15 is refused. ``refused`` is
-  set and the committed set is unchanged. The next accepted commit clears
-  ``refused``.
+  set and the committed set is unchanged. An accepted commit clears
+  ``refused``. Every commit sets or clears ``refused`` at once, also while
+  ``busy`` is high, and a refused commit leaves a pending one in place.
 * ``busy`` is high while the handshake's request or its synchronised
   acknowledge is high. The committed set does not change meanwhile.
 * A commit while ``busy`` is high is held with its values as pending
@@ -319,9 +324,9 @@ job starts. Once the jobs in the array have delivered their results, the
 shadow becomes the working set and ``job_ready`` may rise again.
 
 A job is scored entirely with the working set in force when it starts. A job
-that transfers after ``busy`` has fallen is scored with the new set. A job
-that transfers between the commit flit and that point may use either set,
-and the order is free.
+that transfers after ``busy`` and ``pending`` have both fallen is scored
+with the latest committed set. A job that transfers between the commit flit
+and that point may use either set, and the order is free.
 
 Ordering where requests meet
 ----------------------------

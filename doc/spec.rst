@@ -120,7 +120,8 @@ counted in P.
 
 The schedule is made eight cycles before a column reaches row 0. For a job's
 first node, which never has a predecessor inside the job, the path from the
-job transfer to row 0 is:
+job transfer to row 0 is as below. Cycle t begins with the ``clk`` edge on
+which the job transfers.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +464,8 @@ stopped. The job's tag waits
 in a FIFO of ``RESULT_DEPTH`` entries and joins the result word as it leaves.
 
 The core starts a job only against a result credit. A credit is held from
-the job's transfer at cycle t until the result unit returns it:
+the job's transfer at cycle t, counted as in Node schedule and cost, until
+the result unit returns it:
 
 .. list-table::
    :header-rows: 1
@@ -484,6 +486,9 @@ the job's transfer at cycle t until the result unit returns it:
      - ``result_release``, credit back at the end of the cycle
    * - t + 15 + ``ROWS``
      - the credit can start a job
+
+On an idle block with ``result_ready`` high, a one-base job's result
+therefore transfers ``ROWS`` + 14 edges after the job.
 
 Back-to-back one-base jobs of length ``ROWS`` start one per cycle, so they
 need ``RESULT_DEPTH`` >= ``ROWS`` + 15 (39 for 24 rows). The block uses
@@ -660,7 +665,8 @@ The result unit holds ``RESULT_DEPTH`` results (ROWS + 16, so 40 in this
 build). One is in a head register that drives ``result_valid`` and
 ``result_data``, and the rest form a circular buffer behind it. A result
 from the array goes straight into the head when the head is empty or
-leaving and the buffer is empty, and into the buffer otherwise. Only bits
+leaving and the buffer is empty, and into the buffer otherwise. With
+``result_ready`` high, held results leave one per cycle. Only bits
 51:0 are stored, and bits 63:52 of ``result_data`` are driven as zero.
 
 A result entry is reserved by the core when a job starts. The core returns
@@ -701,9 +707,10 @@ C is 3, so ``job_ready`` rises after ``clk`` edge 8, when ``rst_n`` was low
 for more than three ``ring_clk`` cycles and three ``clk`` cycles while the
 ring was out of reset with its handshake idle. After a shorter compute reset
 the reload request still has to cross into the ring and back. ``job_ready``
-then rises no later than three ``ring_clk`` cycles plus nine ``clk`` cycles
-after ``rst_n`` fell, and never before ``clk`` edge 8. With ``ring_clk`` at
-100 MHz that is at most 35 ``clk`` cycles. The counts assume that the pin
+then rises after ``clk`` edge 8 at the earliest, and no later than ``clk``
+edge 8 or three ``ring_clk`` cycles plus nine ``clk`` cycles after ``rst_n``
+fell, whichever is later. With ``ring_clk`` at 100 MHz the second bound is
+at most 35 ``clk`` cycles after the fall. The counts assume that the pin
 rises at least a setup time before edge 1. A pin edge closer to the clock
 edge may add one edge.
 

@@ -114,6 +114,12 @@ Open:
   runs r26 and r28 were pulled into it before the clock ECO and before the
   threshold-voltage ECO, and those stages reran. No single uninterrupted
   `make signoff` of the final commit was run.
+- The comment above the reset constraints, which the four hand-off
+  constraint files copy, says that each reset pin reaches only its own
+  synchroniser. Through the synchronisers the pins also reach four outputs,
+  as the integration notes say (Clocks and port budgets). The comment is an
+  input of every layout stage, so it waits for the next rebuild of the
+  layout and the views.
 - The SRAM views are typical only, so SRAM timing, power and IR drop are
   estimates, and the DRC deck runs on a sample of windows.
 

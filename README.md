@@ -155,9 +155,9 @@ connections, the floorplan and scan check, which is also shown rejecting a
 crowded channel and reports the starting utilization as open while
 `signoff/pending` lists it), `signoff run --early` on that placement, the
 four-state Icarus run (`make xcheck`) and the placed metrics (`make
-metrics`), each with its bad-input demonstration. It took 18 minutes 9 seconds on a
-clean checkout of commit 537557f, with an empty HOME; the commit after it
-changes only documents, run records and the figures of the pending list. `lock` is not
+metrics`), each with its bad-input demonstration. It took 15 minutes 27
+seconds on a clean checkout of commit 2ed7418, with an empty HOME; the
+commit after it changes only this paragraph. `lock` is not
 applicable in such a checkout, which lies outside the folder that holds the
 locked limits.
 
